@@ -1,0 +1,111 @@
+Bauxite-IQ design review
+========================
+
+Each row is a case, worked step by step through the plan of Bauxite-IQ before design work, in which the plan
+failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interface now carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Entry A is nominated in S and granted in S+1. Only the nomination of S+1 was excluded, so A, still valid
+       and ready in S+2, is nominated and granted again. A later uop written into its slot is lost and two
+       credits are returned for one entry.
+     - high
+     - ``gnt_valid`` sets the entry's issued bit at the end of S+1, and select never takes an issued entry.
+     - ``+test=duplicate``, with a scoreboard that flags a duplicate or lost uop
+   * - R2
+     - The oldest uop X (latency 1) is refused on port 0 because a younger latency-2 uop holds the tag slot.
+       Its retry two cycles later meets the slot of the next younger latency-2 grant, so X starves while younger
+       uops issue.
+     - medium
+     - A port that refuses its oldest nomination for a taken slot also holds the slot that the retry will need
+       and grants no younger nomination into it.
+     - ``+test=starve``, with a bound on the oldest uop's wait
+   * - R3
+     - A load-return tag arriving 590 ps into the cycle had to cross to the outer bank, be compared and update
+       the ready bits in the same cycle. About 50 ps remain after uncertainty and data derate, under 10 ps after
+       clock derate.
+     - high
+     - ``ld_`` is registered in the spine and driven on the side's load-return bus in the next cycle. Load-to-use
+       wakeup is one cycle longer.
+     - ``+test=latency``, and flat timing at the slow corner in runs/
+   * - R4
+     - A lane dispatched in the flush cycle F is dropped in F+1 without becoming an entry, so its credit never
+       returns. Each flush loses a credit a bank and dispatch stops after ``ENTRIES`` flushes.
+     - high
+     - Dropped lanes count as freed entries of their bank and are returned on ``crd_count``.
+     - ``+test=flush``, with credit conservation checked at the end
+   * - R5
+     - A bank still sees a flushed entry W as ready in F+1 and nominates it. W is granted in F+2 after a new-path
+       uop N has taken its slot, and N leaves under W's ROB index and is lost.
+     - high
+     - The spine keeps the flush one more cycle and drops younger nominations registered at the end of F and of
+       F+1.
+     - ``+test=flush``, with a flush in each pipeline stage of a uop
+   * - R6
+     - A wrong-path producer drives tag 17 in F. Rename gives tag 17 to a new-path producer in F+1, whose
+       consumer is written ready by the dispatch window compare and issues before its producer.
+     - high
+     - A tag freed by a flush is reused only by a later lane (from F+3 on, row 11), and the delay lines drop
+       tags due from F+1.
+     - ``+test=flush``, with new-path dispatch reusing the flushed tags
+   * - R7
+     - The banks leave reset a cycle after the spine. A freed count reset to ``ENTRIES`` is sampled twice and
+       rename holds twice the credits, or a one-cycle credit return is missed. A bank disabled at reset returns
+       nothing.
+     - high
+     - ``fr_count`` carries frees only, the spine ignores it until its banks are out of reset and returns each
+       bank's credits itself (row 12), and a disabled bank's credits are withheld until it is enabled.
+     - ``+test=reset`` in mid-traffic at the minimum length, ``+test=enable`` with a bank disabled across reset
+   * - R8
+     - A lane without a credit names a full bank. Its write either overwrites a valid entry or is lost while the
+       credit count wraps, and neither outcome can be specified.
+     - medium
+     - A lane without a credit is discarded and sets ``STATUS.CREDIT`` with no credit change. Of two lanes to one
+       bank the higher is discarded, sets ``STATUS.CONFLICT`` and its credit is returned.
+     - ``+test=errors`` at a full bank, with ``STATUS`` read over APB
+   * - R9
+     - Over an inner bank the top routes horizontally only on M6, 1,126 tracks. Bank 0's nets, issue ports 0 to
+       2, a share of the north pins and the supply via stacks need about 1,170, more than all of them.
+     - high
+     - Top pins sit over the spine and its inner channels only. M6 over an inner bank then carries about 45%.
+     - global route of the top in runs/, overflow and M6 use over banks 1 and 2
+   * - R10
+     - The nomination path's spine share of 200 ps cannot hold the channel crossing (about 60 ps), the ROB-index
+       age compare (about 220 ps) and setup, about 316 ps with derate. The wakeup path's spine share of 450 ps is also
+       short of the 480 to 520 ps that it needs.
+     - medium
+     - Shares become nomination 320 ps spine and 480 ps bank, wakeup 520 ps spine and 350 ps bank. Bank port
+       budgets are derived from them.
+     - placed timing of both levels with the bank budgets, and flat timing of the crossing paths, in runs/
+   * - 11
+     - A flushed load's tag presented on ``ld_`` in F is broadcast in F+1. If rename reuses that tag in F+2, the
+       broadcast wakes the new consumer before its producer.
+     - high
+     - A tag freed by a flush in F is reused only from F+3, and the load unit presents no flushed load's tag on
+       ``ld_`` after F.
+     - ``+test=flush``, reusing tags at F+3 with a load return in F
+   * - 12
+     - Rename and the queue leave reset in different cycles. With rename holding ``ENTRIES`` credits at reset, a
+       uop can be sent into a dispatch register that is still in reset.
+     - high
+     - Both credit counts reset to zero, and the queue returns ``ENTRIES`` credits for a bank once it and that
+       bank are out of reset.
+     - ``+test=reset``, with dispatch in the first cycle after the credits return
+   * - 13
+     - A uop without a destination (a branch) still broadcasts its tag field and wakes the consumers of another
+       producer with that tag.
+     - high
+     - A destination-valid bit on ``dsp_``, in the entry and in the nomination. When it is clear the uop takes no
+       tag slot and broadcasts no tag.
+     - ``+test=random``, with uops without a destination whose tag field equals a live tag
+
+Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named
+here that fails stays in the bench as a listed miss.

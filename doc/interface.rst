@@ -1,0 +1,344 @@
+Bauxite-IQ interface
+====================
+
+Bauxite-IQ (``bauxite_iq``) is the integer issue queue of one performance core. It holds up to 128 micro-ops
+(uops) in four banks of ``ENTRIES`` entries, takes up to four uops a cycle from rename and issues up to six a
+cycle to register read. This document gives what is seen at the ports and registers. Cycle numbers count rising
+edges of ``clk``. A signal "in cycle t" is the value sampled at the rising edge that ends cycle t.
+
+Parameters are in ``iq_pkg``.
+
+========================  =======  ==================================================
+Parameter                 Value    Meaning
+========================  =======  ==================================================
+``ENTRIES``               32       entries per bank, two halves of ``ENTRIES/2``
+``TAG_W``                 8        physical register tag
+``ROB_W``                 9        reorder-buffer index, bit 8 is the wrap bit
+``PAYLOAD_W``             92       opaque payload carried from dispatch to issue
+``CREDIT_W``              6        width of a credit or occupancy count
+``TOP_CHAINS``            44       scan chains of the block
+========================  =======  ==================================================
+
+Age. Uop *a* is older than uop *b* when their wrap bits are equal and ``a[7:0] < b[7:0]``, or when the wrap
+bits differ and ``a[7:0] > b[7:0]``. Rename never has more than 256 uops in flight, so the comparison is total
+over the uops in the queue. "Younger than the flush" means strictly younger than ``fl_rob``.
+
+Clocks and resets
+-----------------
+
+===========  =========  ==========================================================================
+Port         Dir        Description
+===========  =========  ==========================================================================
+``clk``      in         core clock, 1.176 ns (850 MHz); enters at mid-south
+``rst_n``    in         core reset, active low, asserted asynchronously, released synchronously
+                        inside the block
+``pclk``     in         APB clock, 10 ns, asynchronous to ``clk``
+``presetn``  in         APB reset, active low, asserted asynchronously
+===========  =========  ==========================================================================
+
+Each reset enters a two-flop synchronizer in its own domain. The core domain leaves reset in two stages: the
+spine two ``clk`` edges after ``rst_n`` rises, and the banks one edge later.
+
+Minimum lengths. ``rst_n`` must stay low for at least 40 ns and at least 36 ``clk`` cycles. This covers the
+synchronizer, the bank reset stage, every core pipeline and the APB side's view of the core reset, which passes
+through a two-flop synchronizer on ``pclk`` (up to three ``pclk`` cycles). ``presetn`` must stay low for at
+least four ``pclk`` cycles. This covers its synchronizer and the handshake registers.
+
+Core reset alone (``rst_n`` low, ``presetn`` high):
+
+* Every entry, every uop in flight and every delayed tag is discarded. The issue queue does not return their
+  credits. Rename shares this reset and clears its own credits and busy table.
+* While the core domain is in reset, ``dsp_``, ``fl_`` and ``ld_`` are ignored, ``iss_valid``, ``wk_valid``
+  and ``crd_count`` are zero.
+* The credit counts held for rename restart from zero. Once the spine and a bank are out of reset, that bank's
+  ``ENTRIES`` credits are returned on ``crd_count`` in one cycle, no later than six cycles after ``rst_n``
+  rises. A bank that is disabled in ``BANK_EN`` at that moment returns nothing until it is enabled.
+* ``STATUS`` is cleared. ``BANK_EN`` keeps its value, since it is in the APB domain.
+* An APB access to ``STATUS`` or ``OCCUPANCY`` that starts or is pending while the core domain is in reset,
+  as seen on ``pclk``, completes with ``apb_pslverr`` set.
+
+APB reset alone (``presetn`` low, ``rst_n`` high):
+
+* ``BANK_EN`` returns to all ones, so every disabled bank is enabled again and its withheld credits are returned.
+* ``apb_pready`` is low while ``presetn`` is low, so no transfer completes. An access in progress is abandoned.
+* The core domain keeps running and keeps its state.
+
+Every port ignores its transfer while the logic behind it is in reset: a uop offered to the core domain in
+reset is not accepted, and rename holds no credit at that time to offer one.
+
+Ports
+-----
+
+Dispatch (``dsp_``, north edge, from rename)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Four lanes, lane *i* in bits ``[i*W +: W]`` of each vector.
+
+=====================  =====  =====================================================================
+Port                   Width  Description
+=====================  =====  =====================================================================
+``dsp_valid``          4      lane holds a uop
+``dsp_bank``           2x4    target bank 0 to 3; at most one lane per bank in a cycle
+``dsp_class``          2x4    port class: 0 any port of the bank's side, 1 to 3 the first, second or
+                              third port of the side
+``dsp_lat``            2x4    result latency minus one (0 is one cycle, 3 is four cycles)
+``dsp_rob``            9x4    reorder-buffer index
+``dsp_dst_valid``      4      the uop writes a register; when clear, ``dsp_dst`` is ignored and the
+                              uop never broadcasts a tag
+``dsp_dst``            8x4    destination tag
+``dsp_src1``           8x4    first source tag
+``dsp_src1_ready``     4      first source is ready (rename's busy table, see the dispatch window)
+``dsp_src2``           8x4    second source tag
+``dsp_src2_ready``     4      second source is ready
+``dsp_payload``        92x4   opaque payload
+=====================  =====  =====================================================================
+
+A uop that reads no register is sent with the source marked ready. Lanes are processed in lane order 0 to 3.
+
+Flush (``fl_``, north edge, from the reorder buffer)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============  =====  ==================================================================
+Port           Width  Description
+=============  =====  ==================================================================
+``fl_valid``   1      flush in this cycle
+``fl_rob``     9      every uop younger than this index, dispatched in this cycle or
+                      earlier, is removed
+=============  =====  ==================================================================
+
+Credits (``crd_``, north edge, to rename)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==============  =====  ===========================================================================
+Port            Width  Description
+==============  =====  ===========================================================================
+``crd_count``   6x4    credits returned for bank *b* in this cycle (bits ``[6b +: 6]``), 0 to
+                       ``ENTRIES``
+==============  =====  ===========================================================================
+
+Rename adds ``crd_count`` to its credits for each bank, and may use a credit returned in cycle t for a lane in
+cycle t+1 or later. Credits are returned for issued uops, flushed entries, lanes dropped by a flush and lanes
+discarded as bank conflicts.
+
+Wakeup export (``wk_``, north edge, to rename's busy table)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============  =====  ==========================================================================
+Port           Width  Description
+=============  =====  ==========================================================================
+``wk_valid``   8      tag bus *k* carried a tag in the previous cycle
+``wk_tag``     8x8    that tag
+=============  =====  ==========================================================================
+
+Bus order: 0 to 2 are the tag buses of issue ports 0 to 2 (west side), 3 is the west load-return bus, 4 to 6
+are issue ports 3 to 5 (east side), 7 is the east load-return bus. Each bus carries at most one tag a cycle.
+
+APB (``apb_``, north edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+AMBA 3 APB completer on ``pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[7:0]`` (byte
+address, word aligned), ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``.
+
+Issue ports (``iss_``, south edge, to register read)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Six ports, port *p* in bits ``[p*W +: W]``. Ports 0 to 2 serve banks 0 and 1 (west), ports 3 to 5 serve banks
+2 and 3 (east).
+
+=====================  =====  =============================================
+Port                   Width  Description
+=====================  =====  =============================================
+``iss_valid``          6      a uop issues on port *p* in this cycle
+``iss_rob``            9x6    its reorder-buffer index
+``iss_dst_valid``      6      it writes a register
+``iss_dst``            8x6    destination tag
+``iss_src1``           8x6    first source tag
+``iss_src2``           8x6    second source tag
+``iss_payload``        92x6   payload as dispatched
+=====================  =====  =============================================
+
+Fields other than ``iss_valid`` are undefined when ``iss_valid`` is low.
+
+Load return (``ld_``, south edge, from the load unit)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============  =====  ===========================================================================
+Port           Width  Description
+=============  =====  ===========================================================================
+``ld_valid``   2      a load's result tag returns: bit 0 west side, bit 1 east side
+``ld_tag``     8x2    the tag
+=============  =====  ===========================================================================
+
+Scan (``scan_``, south edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============  =====  ===========================================================================
+Port           Width  Description
+=============  =====  ===========================================================================
+``scan_en``    1      shift enable; low in functional operation
+``scan_in``    44     chain inputs: bits ``[8b +: 8]`` are bank *b*'s chains, bits 32 to 43 the
+                      spine's
+``scan_out``   44     chain outputs, in the same order
+=============  =====  ===========================================================================
+
+Chains are made of scan flip-flops with an inverting output, so a chain with an odd number of flops inverts.
+``scan_en`` also opens every clock gate. The chain order is given by the layout and published with it.
+
+Operation
+---------
+
+Dispatch and credits
+^^^^^^^^^^^^^^^^^^^^
+
+Rename holds a credit count per bank. A lane may name bank *b* only when rename holds a credit for it, and takes
+one credit. The block keeps an exact copy of these counts. Both start at zero after the core reset, and the block
+then returns ``ENTRIES`` credits for each enabled bank.
+
+A lane presented in cycle D is written into its bank at the end of cycle D+1. The issue port is bound at
+dispatch: class 1 to 3 bind port ``class-1`` of the bank's side. Class 0 takes the port that the side's
+round-robin pointer names, and the pointer then advances by one (0, 1, 2, 0 ...). Each side has its own pointer,
+reset to its first port, and it advances for every accepted class-0 lane of that side in lane order.
+
+Protocol errors. Let *c* be the credits that rename holds for bank *b* at the start of cycle D, and take the
+lanes that name *b* in lane order. The first lane is accepted when *c* is at least 1. A later lane *k* (the k-th
+to name *b*, counting from 1) with ``k <= c`` is discarded as a bank conflict: it sets ``STATUS.CONFLICT`` and
+its credit is returned. A lane with ``k > c`` is discarded as a missing credit: it sets ``STATUS.CREDIT`` and no
+credit changes. Both can occur in one cycle.
+
+Credit return. The credit of an entry freed by issue appears on ``crd_count`` in the cycle in which the uop
+appears on ``iss_``. Credits freed by a flush in cycle F, including those of dropped lanes, appear no later than
+cycle F+5. A discarded bank-conflict lane's credit appears no later than cycle D+5. The block never returns more
+credits than rename has spent, so rename never holds more than ``ENTRIES`` credits for a bank.
+
+Select and issue
+^^^^^^^^^^^^^^^^
+
+Each half of a bank nominates, every cycle, its oldest entry whose sources are both ready and which has not been
+granted, leaving out the entry it nominated in the previous cycle. For each of its three ports, each side grants
+the oldest of its four nominations bound to that port, subject to the tag slot rule below. A nomination that is
+not granted is dropped, and its entry can be nominated again two cycles later.
+
+================  =====================================================================================
+Cycle             Event for one uop
+================  =====================================================================================
+D                 presented on ``dsp_``
+D+1               written into its bank
+S (D+2 earliest)  nominated by its half
+S+1               granted; with latency L its tag is broadcast on its port's bus in cycle S+L
+S+2               payload read; the entry is freed at the end of the cycle
+S+4               appears on ``iss_``; its credit appears on ``crd_count``
+================  =====================================================================================
+
+With no contention a uop presented in cycle D appears on ``iss_`` in cycle D+6.
+
+Wakeup. A bank sees the four buses of its own side in the cycle they are driven and those of the far side one
+cycle later. A consumer of a producer of latency L on the same side appears on ``iss_`` at the earliest L+1
+cycles after its producer, and on the far side L+2 cycles after. A load tag presented on ``ld_`` in cycle t is
+broadcast on its side's load-return bus in cycle t+1, and the consumer appears on ``iss_`` at the earliest in
+cycle t+6 on the same side and t+7 on the far side. ``wk_`` shows the tag buses of cycle t in cycle t+1.
+
+Throughput. Peak issue is six uops a cycle. With rename offering four independent uops a cycle, one per bank,
+the block sustains four a cycle.
+
+Dispatch window. When rename presents a lane in cycle D, its ready bits must account for every tag shown on
+``wk_`` up to cycle D-1, which covers the buses of cycles up to D-2. The block itself catches every broadcast of
+cycle D-1 and later for that lane. A source that rename marks not ready while its producer has already been
+broadcast in cycle D-2 or earlier is never woken.
+
+Tag slots. Each issue port has one tag bus, and at most one tag is driven on it in a cycle. A nomination is
+granted only if the bus cycle that its latency needs is free. A uop without a destination needs no bus cycle.
+When the oldest nomination of a port is refused because its bus cycle is taken, the port holds the bus cycle
+that the same uop needs if it is nominated again two cycles later, and grants it to no younger nomination. Such
+a uop is therefore granted at its next nomination unless an older nomination of that port takes the cycle.
+
+Flush
+^^^^^
+
+A flush in cycle F removes every uop younger than ``fl_rob`` that was presented on ``dsp_`` in cycle F or
+earlier. Uops presented in cycle F+1 and later are not affected by it.
+
+* No removed uop appears on ``iss_`` in cycle F+1 or later. Removed uops that appear on ``iss_`` up to cycle F
+  are issued normally.
+* A removed uop's tag can be broadcast up to cycle F, and never from cycle F+1 on. It can appear on ``wk_`` up
+  to cycle F+1.
+* The load unit must present no tag of a load removed by a flush in cycle F on ``ld_`` from cycle F+1 on. A
+  load tag presented in cycle F is still broadcast in cycle F+1 and shown on ``wk_`` in cycle F+2.
+* Rename may give a tag freed by a flush in cycle F only to a lane presented in cycle F+3 or later. The
+  broadcasts of cycles F and F+1 still reach the dispatch window of lanes up to cycle F+2.
+* Credits of removed entries and of removed lanes are returned (see credit return).
+* A flush may be presented in any cycle, also in consecutive cycles. Each flush acts as described on its own.
+
+Bank enable
+^^^^^^^^^^^
+
+Clearing a bit of ``BANK_EN`` disables that bank once the change reaches the core clock domain, within four
+``clk`` cycles after the APB write completes. A disabled bank still issues what it holds and accepts lanes for
+the credits that rename still holds. Credits that it frees are withheld and counted instead of being returned.
+When the bank holds no uop and all ``ENTRIES`` credits are withheld, its clock is stopped. Setting the bit again
+starts the clock and returns every withheld credit on ``crd_count`` within eight ``clk`` cycles after the change
+reaches the core domain.
+
+Registers
+---------
+
+Accesses are 32 bits wide. An address that is not in the table completes with ``apb_pslverr`` set, reads 0 and
+is not written.
+
+=========  =============  ======  =====  =======================================================================
+Offset     Name           Access  Reset  Description
+=========  =============  ======  =====  =======================================================================
+``0x00``   ``ID``         RO      n/a    identification word ``0x49510100``
+``0x04``   ``BANK_EN``    RW      0xF    bit *b* enables bank *b*; bits 31 to 4 read 0 and ignore writes
+``0x08``   ``STATUS``     RO/W1C  0      bit 0 ``CREDIT``: a lane named a bank without a credit; bit 1
+                                         ``CONFLICT``: two lanes named one bank. Writing 1 clears a bit.
+                                         Core domain, cleared by the core reset.
+``0x0C``   ``OCCUPANCY``  RO      0      valid entries of bank *b* in bits ``[8b +: 6]``; core domain
+=========  =============  ======  =====  =======================================================================
+
+``ID`` and ``BANK_EN`` complete with no wait state. ``STATUS`` and ``OCCUPANCY`` are core-domain registers: an
+access inserts wait states while a request and acknowledge handshake crosses to ``clk`` and back. A read returns
+values captured in the core domain after the access began, and a write to ``STATUS`` takes effect in the core
+domain before ``apb_pready`` rises. The handshake takes at most ten ``pclk`` cycles. If the core domain is in
+reset, as seen on ``pclk``, when the access starts or while it waits, the access completes with
+``apb_pslverr`` set, a read returns 0 and a write has no effect.
+
+Contention and ordering
+-----------------------
+
+=================================================  ==============================================================
+Case                                               Outcome
+=================================================  ==============================================================
+Payload macro read of the entry being written      Never occurs. A write goes to an entry that is free in that
+                                                   cycle, and a read goes to a valid entry that is granted and
+                                                   not removed by a flush. The macro's model returns X if it did.
+Two lanes name one bank                            The lower lane is accepted, the higher is discarded as a bank
+                                                   conflict and its credit is returned.
+Lane without a credit                              Discarded, ``STATUS.CREDIT`` set, no credit change.
+Flush while a uop is in the dispatch register,     Removed from every stage. It is not on ``iss_`` from F+1 on.
+nominated, granted, being read, waiting for a
+delayed tag, or in the issue stage
+Dispatch in the flush cycle F                      Lanes younger than ``fl_rob`` are dropped and their credits
+                                                   returned. Older lanes are kept.
+Dispatch in cycle F+1                              New path: kept, whatever the ROB index.
+Tag freed by a flush reused                        Allowed for lanes from cycle F+3 on.
+Flushed load returns on ``ld_``                    Allowed in cycle F, not after.
+Same tag on two buses in one cycle                 Both wake the consumer. No error.
+Several nominations bound to one port              The oldest is granted, subject to tag slots.
+Nominations of both halves of one bank             Each half has its own read port and payload copy. Both can be
+                                                   granted in one cycle.
+Two tags due on one bus in one cycle               Never occurs: tag slots are reserved at grant.
+Oldest nomination refused for a taken slot         The slot of its retry is held against younger nominations.
+Bank disabled with credits outstanding             Rename may use them. Freed credits are withheld, and returned
+                                                   when the bank is enabled again.
+Bank enabled again while still holding uops        Withheld credits are returned; the bank never stopped issuing.
+APB access to ``ID`` or ``BANK_EN`` during core    Completes normally.
+reset
+APB access to ``STATUS`` or ``OCCUPANCY`` during   Completes with ``apb_pslverr``.
+core reset
+APB access during APB reset                        Not accepted: ``apb_pready`` stays low.
+Write to ``BANK_EN`` and traffic to that bank      The write takes effect in the core domain within four cycles;
+in the same period                                 lanes before that follow the old value. The order is free.
+Write 1 to a ``STATUS`` bit and a new error in     The error is recorded after the clear if it occurs after the
+the same period                                    clear reaches the core domain, otherwise the bit is cleared.
+                                                   The order within the handshake is free.
+=================================================  ==============================================================

@@ -1,0 +1,461 @@
+Bauxite-IQ specification
+========================
+
+Bauxite-IQ is the 128-entry integer issue queue of one performance core, built in ASAP7 for 850 MHz (1.176 ns)
+at the slow corner. It is a strip of four identical hardened banks and a top level, the spine, between rename to
+the north and register read to the south. Rename dispatches up to four micro-ops (uops) a cycle, at most one per
+bank. Each bank holds ``ENTRIES`` entries in two halves, with source tags and ready bits in flops, an age matrix
+per half and the 92-bit payload in two copies of two ``fakeregfile_32x46`` macros, one copy per half. Each half
+nominates its oldest ready entry every cycle. The spine grants up to six nominations to issue ports bound at
+dispatch, drives eight 8-bit tag buses for wakeup and sends granted uops to register read four cycles after
+selection.
+
+What is seen at the ports and registers is given in the Bauxite-IQ interface. Planning sizes are 21,000 cells a bank
+and 14,000 in the spine, 98,000 cells and 16 macros as placed.
+
+Levels, clocks, modes and names
+-------------------------------
+
+==========================  ===============================================================================
+Item                        Name
+==========================  ===============================================================================
+Top level                   ``bauxite_iq``, the strip and its sign-off level, with the spine logic
+Bank partition              ``iq_bank``, hardened once, instances ``u_bank0`` to ``u_bank3``
+Package                     ``iq_pkg``, sizes and the age comparison ``rob_older``
+Core clock                  ``clk``, 1.176 ns in ``func``, 10 ns in ``shift``
+APB clock                   ``pclk``, 10 ns, asynchronous to ``clk``
+Resets                      ``rst_n`` (core), ``presetn`` (APB), both active low
+Modes                       ``func`` (functional), ``shift`` (scan shift, ``scan_en`` high)
+Wrappers                    ``iq_clock_gate``, ``iq_sync``, ``iq_reset_sync``, ``iq_payload_ram``
+Sizing parameter            ``ENTRIES`` per bank, 32 planned, 24 to 32 accepted, even
+==========================  ===============================================================================
+
+Every clock gate is an ``iq_clock_gate``, every single-bit synchronizer an ``iq_sync``, each reset synchronizer an
+``iq_reset_sync`` and each payload macro an ``iq_payload_ram``. Banks route on M1 to M5 and the top on M1 to M7.
+M8 and M9 carry power.
+
+Pipeline
+--------
+
+A uop moves through the cycles below. D is the cycle in which it is presented on ``dsp_`` and S the cycle in
+which its half nominates it. S is D+2 at the earliest.
+
+=======  ===============================================  ===============================================
+Cycle    Spine                                            Bank
+=======  ===============================================  ===============================================
+D        lanes compared with the staged tag buses of      none
+         D-1, captured in the dispatch register
+D+1      sources compared with the staged buses of D,     free entry chosen, sources compared with the
+         one lane steered per bank, port bound,           near buses of D+1 and far buses of D, entry and
+         ``wr_`` driven                                   both payload copies written at the end of D+1
+S        nominations and pairwise age bits registered     each half nominates its oldest ready entry that
+         at the end of S                                  was not nominated in S-1 and is not granted
+S+1      merge grants per port, ``gnt_`` driven,          issued bit set, read address registered
+         one-cycle tag driven, longer tags delayed
+S+2      issue stage                                      payload read, entry freed at the end of S+2
+S+3      crossbar selects ``rd_``, issue-port register    ``rd_`` valid, ``fr_count`` reports the free
+         loaded
+S+4      ``iss_`` and the uop's credit on ``crd_count``   none
+=======  ===============================================  ===============================================
+
+A tag driven in cycle t sets the ready bits of its consumers in the banks of its own side at the end of t, and in
+the far side's banks, through the spine's staging register, at the end of t+1. A same-side consumer of a one-cycle
+producer granted in S+1 is therefore nominated in S+2. A tag of latency L is driven in S+L, from the port's delay
+line when L is more than one. Load-return tags are registered in the spine and driven on the side's load-return bus
+one cycle after ``ld_``.
+
+Credits. A bank frees an entry at the end of S+2 and counts it on ``fr_count`` in S+3. The spine adds the count to
+the bank's credit register, so the credit appears on ``crd_count`` in S+4 with the uop on ``iss_``. An entry freed
+by a read and by a flush in one cycle is counted once. The spine ignores ``fr_count`` until its banks are out of
+reset.
+
+Flush. A flush presented in cycle F acts as follows.
+
+=======  ==========================================================================================
+Cycle    Action
+=======  ==========================================================================================
+F        ``fl_valid`` and ``fl_rob`` registered in the spine. Lanes of F enter the dispatch register.
+F+1      Banks clear every entry younger than the registered flush at the end of F+1. The spine drops
+         younger lanes in the dispatch register, younger nominations registered in F, younger uops
+         in the issue pipeline and delayed tags due from F+1 on, and masks younger uops on ``iss_``.
+F+2      The spine keeps the flush and drops younger nominations registered at the end of F+1,
+         since a bank can still nominate a flushed entry in F+1. Cleared entries appear on
+         ``fr_count``.
+F+3      Credits of cleared entries appear on ``crd_count``. Dropped lanes return theirs within the
+         bound of the Bauxite-IQ interface, section Dispatch and credits.
+=======  ==========================================================================================
+
+Lanes presented in F+1 or later belong to the new path and are kept. A tag freed by a flush in F is given by rename
+only to lanes from F+3 on, and the load unit presents no tag of a flushed load after F, as the Bauxite-IQ
+interface requires in section Flush.
+
+Units
+-----
+
+==================  ======  =========================================================================
+Unit                Level   Contents
+==================  ======  =========================================================================
+Entry array         bank    valid, issued and ready bits on the bank clock, and source and
+                            destination tags, destination valid, ROB index, port and latency behind
+                            one clock gate per entry, opened by that entry's write
+Wakeup              bank    8-bit compares of both sources with four near and four far tags, and the
+                            same compares for the entry being written
+Select              bank    age matrix per half, oldest ready entry, nomination register and mux
+Flush compare       bank    ROB-index comparison of every entry with the registered flush
+Payload             bank    four macros, read address and enable registers, read tag register
+Counts              bank    freed-entry and occupancy registers
+Dispatch            spine   dispatch register, window compares, bank steering, port binding, credit
+                            counts and protocol-error detection
+Merge               spine   nomination and age registers, per-port grant, tag-slot reservations
+Tags                spine   delay lines, load-return registers, far-side staging, ``wk_`` register
+Issue               spine   two stage registers, crossbar, issue-port registers, flush kill
+Control             spine   reset synchronizers, bank reset registers, bank enables, withheld credits
+APB                 spine   registers, synchronizers and the occupancy and status handshake on ``pclk``
+==================  ======  =========================================================================
+
+Bank and spine interface
+------------------------
+
+Every bank pin faces the spine. The table gives each group, its width with ``iq_pkg`` at its planned values, and
+the cycle in which it is valid. Outputs of the bank are marked out.
+
+=====================  ====  =====  ==============  ==========================================================
+Group                  Dir   Width  Valid in        Contents and source
+=====================  ====  =====  ==============  ==========================================================
+``clk``                in    1      n/a             top clock tree
+``rst_n``              in    1      every cycle     synchronous reset from the bank's reset register
+``en``                 in    1      every cycle     bank clock-gate enable, registered in the spine
+``wr_``                in    133    D+1             valid, port (2), latency (2), ROB index (9), destination
+                                                    valid and tag (8), two sources with ready bits (8 each),
+                                                    payload (92), from the dispatch register and steering
+``nom_``               out   46     S               for each half valid, destination valid and tag, ROB
+                                                    index, port, latency, from bank flops through select
+``gnt_valid``          in    2      S+1             the half's nomination of S is granted, from the merge
+``tag_near_``          in    36     t               the side's four buses of cycle t, valid and tag
+``tag_far_``           in    36     t               the far side's four buses of t-1, from staging registers
+``fl_``                in    10     F+1             valid and ROB index, the spine's registered flush
+``rd_``                out   216    S+3             for each half the payload (92) from the macros and two
+                                                    source tags (8 each) from the read tag register
+``fr_count``           out   6      t+1             entries freed at the end of t, registered
+``occ_count``          out   6      every cycle     valid entries, registered
+``scan_en``            in    1      ``shift``       shift enable and clock-gate test enable
+``scan_in``            in    8      ``shift``       chain inputs
+``scan_out``           out   8      ``shift``       chain outputs
+=====================  ====  =====  ==============  ==========================================================
+
+The bank has 511 pins. It chooses the entry for a write itself, in the half with more free entries (half 0 on a
+tie) at the lowest free index. The entry index ``e`` is the half times ``ENTRIES/2`` plus that index, and
+``e`` is also the payload address. A newly written entry is younger than every valid entry of its half. A free
+entry always exists when ``wr_valid`` is high, because rename spends a credit for every lane.
+
+A half nominates its oldest entry that is valid, not issued and has both sources ready, leaving out the entry it
+nominated in the previous cycle. The bank registers the nominated index for ``gnt_valid``. In S+2 the granted
+entry's copy is read, its source tags are registered for ``rd_`` and its valid bit is cleared. ``rd_`` is undefined
+in a cycle that follows no read.
+
+Memories
+--------
+
+Each bank holds four ``fakeregfile_32x46`` macros, each 1R1W, 32 words of 46 bits, 6.08 x 16.8 um, with every signal
+pin on one long edge on M4. Copy *h* is a low macro (payload bits 45 to 0) and a high macro (bits 91 to 46) and
+serves the read port of half *h*. Both copies are written at the end of D+1 at address ``e``, with the write mask
+all ones. Read address and enable come from bank flops in S+2 and the data leaves the macro in S+3. The macros stay
+at 32 words for every value of ``ENTRIES``.
+
+The macro's Liberty view is typical only (0.7 V, 25 C), so the macro is timed at every corner with a 10% derate.
+Its read clock-to-output of 218 ps becomes 240 ps. Every figure that rests on this view is an estimate. The
+project's own behavioural model stands for the macro in simulation and returns X on a read of the address being
+written in the same cycle. The interface, section Contention and ordering, shows that this case does not occur.
+
+ENTRIES and size
+----------------
+
+``ENTRIES`` is 32 as planned. Any even value from 24 to 32 is accepted, with the macros kept at 32 words and the
+issue rate unchanged, since the rate is set by dispatch, nomination and the issue ports rather than by the number of
+entries. The value is chosen from the first synthesis of the bank at 32 entries. It stays at 32 unless the bank's
+cell count or its outline at 52% utilization (section Bank outline below) does not fit the strip. The synthesized
+count and the chosen value are recorded in runs/.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. The top tree runs north up the centre of the spine to mid-height,
+then west and east to the four bank clock pins, which sit at mid-height of each bank's spine-facing edge. The
+branches to the outer banks cross the inner banks on M6 and are buffered in the outer channels. The top tree
+balances each bank clock pin, plus the bank's published latency, against the spine's own flops.
+
+Each bank has one tree, from its ``clk`` pin through the bank's root clock gate to its flops and its macro clock
+pins. The macros' ``rclk`` and ``wclk`` are sinks of the register tree and are balanced with the flops beside them,
+with no separate macro tree. The bank publishes in its Liberty view the latency from ``clk`` to its flops and macro
+clock pins at each corner. The view is written from constraints without a driving cell on ``clk``, one corner to a
+session, so that the driving cell's delay is not counted into every arc.
+
+The bank is hardened once and banks 2 and 3 are its mirror images (MY). Mirroring about the vertical axis keeps the
+clock pin at mid-height of the spine-facing edge and leaves every row and wire of the tree unchanged, so one
+published latency serves both orientations. The bank's clock nets are routed on M3 and M4, two layers below the
+top's M6 signals over the inner banks, to keep the inner and outer instances within the agreement limit.
+
+=========================================================  ===============
+Target                                                     Limit
+=========================================================  ===============
+Insertion delay from the ``clk`` port                      595 ps
+Flat skew over every flop and macro clock pin              100 ps
+Bank latency against flat extraction, each instance        15 ps
+=========================================================  ===============
+
+Each must hold at both the slow and the fast corner. Their split between the levels is derived in section Insertion
+and skew below.
+
+Resets
+------
+
+What a reset does at the ports, and each reset's minimum length, are given in the Bauxite-IQ interface, section
+Clocks and resets. Inside the block, ``rst_n`` enters an ``iq_reset_sync`` on ``clk`` and ``presetn`` an
+``iq_reset_sync`` on ``pclk``. Each has two flops with asynchronous assertion and synchronous release. Every other
+flop resets synchronously from the synchronized reset of its own domain, because no ASAP7 scan flop has an
+asynchronous reset.
+
+The spine registers the synchronized core reset once for each bank, and that register drives the bank's ``rst_n``.
+A bank therefore leaves reset one cycle after the spine and sees its reset as an ordinary synchronous input. Only
+state that needs it is reset: valid, issued and ready bits, counts, pointers, credit registers and pipeline valid
+bits. Fields behind a valid bit, and the age matrix of an invalid entry, are left as they are.
+
+The core reset state reaches ``pclk`` through an ``iq_sync``, so that an APB access to a core-domain register can
+complete with ``apb_pslverr`` during a core reset. ``BANK_EN`` reaches ``clk`` through one ``iq_sync`` a bit.
+The credit counts start at zero. Once the spine and a bank are both out of reset, the spine returns that bank's
+``ENTRIES`` credits once, or withholds them if the bank is disabled.
+
+Scan
+----
+
+The block is full scan, apart from the two flops of each reset synchronizer, whose asynchronous clear has no scan
+equivalent. Each bank has 8 chains and the spine 12, 44 in all, of about 200 flops each. A bank's chains use
+``scan_in`` and ``scan_out`` bits ``8b`` to ``8b+7`` of the top, and the spine's use bits 32 to 43. The spine's
+``pclk`` flops form a chain of their own, so no chain mixes the two clocks. Chains are stitched after placement and
+their order is published with the layout. The RTL ties ``scan_out`` to zero.
+
+Scan flops have an inverting output, so a chain with an odd number of flops inverts its data. ``scan_en`` drives the
+test enable of every clock gate, the bank root gates and the per-entry gates included, so every gate is open
+during shift. In ``shift`` mode both ``clk`` and ``pclk`` run at 10 ns.
+
+Floorplan
+---------
+
+The strip is about five times longer than it is tall. From west to east it holds bank 0 (R0), bank 1 (R0), the
+spine, bank 2 (MY) and bank 3 (MY), with a channel between each neighbouring pair. The outer banks reach the spine
+over the inner ones.
+
+=====================  ===========  ===========================  ==========  ====================================
+Region                 Orientation  West edge                    Width (um)  Contents
+=====================  ===========  ===========================  ==========  ====================================
+bank 0                 R0           0                            W           bank
+outer channel 0-1                   W                            4.32        repeaters and clock buffers for
+                                                                             bank 0, tap cells
+bank 1                 R0           W + 4.32                     W           bank
+inner channel 1-S                   2W + 4.32                    12.0        top pin span, fan-in of the
+                                                                             top pins, hold buffers
+spine                               2W + 16.32                   Ws          spine logic
+inner channel S-2                   2W + 16.32 + Ws              12.0        as inner channel 1-S
+bank 2                 MY           2W + 28.32 + Ws              W           bank
+outer channel 2-3                   3W + 28.32 + Ws              4.32        as outer channel 0-1, for bank 3
+bank 3                 MY           3W + 32.64 + Ws              W           bank
+=====================  ===========  ===========================  ==========  ====================================
+
+The strip is 72.09 um tall and ``4W + Ws + 32.64`` um long. With the planned bank width of 72.144 um and spine width
+of 32.4 um it is 353.6 um long, 4.9 times its height. Every channel is within the 12 um limit. Bank widths and
+positions are multiples of 0.432 um, the least common multiple of the 54 nm site and the M3 and M5 pitches, so a
+mirrored bank keeps its rows and vertical tracks on the top's grid.
+
+Bank. In design orientation a bank faces the spine with its east edge. Every bank pin is on that edge on M4, in
+three groups ordered as the spine is: dispatch and control to the north (``wr_``, ``fl_``, ``rst_n``, ``en``,
+``fr_count``, ``occ_count``), select and wakeup in the middle (``clk``, ``nom_``, ``gnt_valid``, ``tag_near_``,
+``tag_far_``) and read data and scan to the south (``rd_``, ``scan_``). The four macros stand in one column on the
+far (west) edge, placed MY so that their pin edge faces the logic. Copy 0 is to the south with half 0's entries
+and copy 1 to the north with half 1's. The entry array and wakeup logic sit against the pin edge. Half 1's read
+data crosses the bank from the north macros to the south pins within its payload share.
+
+Spine. Dispatch and APB sit to the north, merge and tags in the middle and the issue crossbar and issue-port
+registers to the south.
+
+Channels. The outer channels hold one repeater for each signal net of the outer bank, the clock buffers of its
+branch and a tap cell at each end of every row, placed by the floorplan script. The inner channels widen the span of
+the top pins and carry their routes into the spine.
+
+Top pins. Top-level pins sit over the spine and the two inner channels only, on M3, M5 and M7, so that M6 over the
+inner banks is left to the outer banks' nets and the supply via stacks. Dispatch, flush, credits, wakeup export,
+APB, ``rst_n``, ``pclk`` and ``presetn`` are on the north edge. Issue ports, load returns, scan and ``clk`` are on the
+south edge. Issue ports 0 to 2, the west ``ld_`` bits and the scan bits of banks 0 and 1 sit on the west half of the
+span, ports 3 to 5, the east ``ld_`` bits and the scan bits of banks 2 and 3 on the east half. The spine's scan bits
+are split between the halves and ``clk`` is at the centre.
+
+Power grid
+----------
+
+A bank carries M1 and M2 rails along its rows and vertical M5 straps across its whole width, the macro column
+included, where they land on the macros' M4 supply stripes. The M5 straps are the bank's supply pins. They are
+placed symmetrically about the bank's vertical centre line, so that a mirrored bank presents them at the same
+offsets and one top-level pattern serves all four banks.
+
+The spine and channels carry M1 and M2 rails, M5 straps and M6 straps of their own. The top carries M8 and M9
+meshes over the whole strip, with stacked vias down to the banks' M5 straps and to the spine's M6 and M5. Over the
+banks, M6 and M7 are used for power only at the via stacks.
+
+Static IR drop is limited to 3% of the supply on each rail, shared as 1% within a bank and 2% at the top, because
+a bank's drop adds to the drop of the top grid at its pins. Each payload macro is assumed to draw 1.2 mW, 4.8 mW a
+bank and 19.2 mW in all, an estimate. The logic's power comes from the sustained-workload simulation.
+
+Derived sizes and margins
+-------------------------
+
+Bank outline
+^^^^^^^^^^^^
+
+Utilization is the standard-cell area of the synthesized bank, macros excluded, divided by the core area less the
+macro column and its keep-out. The height is set by the macro column, 4 x 16.8 = 67.2 um, with 2 um keep-out at
+its ends, rounded up to 267 rows of 0.27 um. The macro column and its 2 um keep-out from the rows take a band
+6.08 + 2.0 = 8.08 um wide over the full height. At 52% the width is
+
+``W = A / (0.52 x 72.09) + 8.08``, rounded up to a multiple of 0.432 um,
+
+where ``A`` is the bank's standard-cell area in um². The planned width of 72.144 um holds
+0.52 x 72.09 x (72.144 - 8.08) = 2,402 um² of cells.
+
+=======================================  ==================  ==========================================
+Quantity                                 Value               Source
+=======================================  ==================  ==========================================
+Height ``H``                             72.09 um            267 rows, macro column
+Macro area, four macros                  408.6 um²           6.08 x 16.8 x 4
+Macro band with keep-out                 582.5 um²           8.08 x 72.09
+Standard-cell area ``A`` at 32 entries   see runs/           first synthesis of ``iq_bank``
+Cell count at 32 entries                 see runs/           first synthesis of ``iq_bank``
+Width ``W``                              see runs/           formula above
+Spine standard-cell area ``As``          see runs/           first synthesis of ``bauxite_iq``
+Spine width ``Ws``                       see runs/           ``As / (0.52 x 72.09)``, multiple of 0.432
+=======================================  ==================  ==========================================
+
+The spine is sized like a bank, at 52% of its own area. Its planned width of 32.4 um holds 1,215 um² of cells.
+
+Channel widths
+^^^^^^^^^^^^^^
+
+An outer channel holds one BUFx2 repeater (0.073 um²) for each of the outer bank's 510 signal nets, 37.2 um², a tap
+cell at each end of its 267 rows, 15.6 um², and four clock buffers, 0.4 um². With 25% added for upsizing and hold
+buffers this is 66.4 um², which at 50% density over the 72.09 um height needs a band 1.84 um wide. A 1.08 um
+keep-out from each bank edge leaves room to reach the bank pins, so the channel is 1.84 + 2 x 1.08 = 4.0 um, rounded
+up to 4.32 um.
+
+An inner channel is set by the span of the top pins. The south edge has 870 pins and the three pin layers give
+32.12 slots a micron (section Pin counts), so keeping the slots at most half used needs a span of
+870 / (0.5 x 32.12) = 54.2 um. With a spine of 32.4 um each inner channel needs (54.2 - 32.4) / 2 = 10.9 um, and is
+made 12 um, the limit. Should the spine come out wider than 54.2 um, the inner channels shrink to the width of an
+outer channel.
+
+Pin counts
+^^^^^^^^^^
+
+Pins are placed on every second track of a layer. The pitches in the ASAP7 technology LEF are 36 nm on M3, 48 nm on
+M4 and M5 and 64 nm on M6 and M7.
+
+===================================  =====  ========  ==========  ======  =====  ======
+Edge                                 Pins   Layer     Span (um)   Tracks  Slots  Used
+===================================  =====  ========  ==========  ======  =====  ======
+Bank, spine-facing edge              511    M4        72.09       1,501   750    68%
+Top north, spine and inner channels  726    M3 M5 M7  56.4        3,622   1,810  40%
+Top south, spine and inner channels  870    M3 M5 M7  56.4        3,622   1,810  48%
+Top south, west half                 435    M3 M5 M7  28.2        1,811   904    48%
+Top south, east half                 435    M3 M5 M7  28.2        1,811   904    48%
+===================================  =====  ========  ==========  ======  =====  ======
+
+The top span is the 32.4 um spine and two 12 um inner channels. Its slots are 783 on M3, 587 on M5 and 440 on M7.
+Pins keep clear of the spine's M5 straps, which the margin below 50% allows for.
+
+The bank's 511 pins are: ``clk``, ``rst_n`` and ``en`` (3), ``wr_`` (133), ``nom_`` (46), ``gnt_valid`` (2),
+``tag_near_`` and ``tag_far_`` (72), ``fl_`` (10), ``rd_`` (216), ``fr_count`` and ``occ_count`` (12) and ``scan_``
+(17). The top's 1,596 pins are, on the north edge, ``dsp_`` (540), ``fl_`` (10), ``crd_count`` (24), ``wk_`` (72),
+``apb_`` (77) and the three other clock and reset pins, and on the south edge ``iss_`` (762), ``ld_`` (18),
+``scan_`` (89) and ``clk``. By group, the bank's north pins number 157, its middle 121 and its south 233.
+
+Over an inner bank the top routes the outer bank's 511 nets horizontally on M6, which has 1,126 tracks in 72.09 um,
+45% of them before the supply via stacks.
+
+Timing across the boundary
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each path that crosses the boundary gets a spine share and a bank share, from the launching clock to the capturing
+register's setup. Both shares are counted from the clock arrival at the registers. A path must leave the setup
+uncertainty of 30 ps and about 40 ps of clock derate, which is 5% of the roughly 400 ps of launch clock and 400 ps
+of capture clock beyond the common point of the two trees. That leaves 1176 - 30 - 40 = 1106 ps for the data, which
+is timed with a 5% derate, or 10% for the macro.
+
+======================================  =====  =====  =====  ========  =====  ==========
+Path (cycle)                            Spine  Bank   Sum    Derated   Left   After skew
+======================================  =====  =====  =====  ========  =====  ==========
+Wakeup (S+1)                            520    350    870    913.5     192.5  92.5
+Nomination (S)                          320    480    800    840.0     266.0  166.0
+Payload (S+3), macro 218 ps nominal     350    450    800    850.9     255.1  155.1
+Dispatch write (D+1)                    450    350    800    840.0     266.0  166.0
+Registered in the spine                 300    500    800    840.0     266.0  166.0
+Registered in the bank                  500    300    800    840.0     266.0  166.0
+======================================  =====  =====  =====  ========  =====  ==========
+
+All figures are in ps. The wakeup row covers the nomination register, slot check, merge and tag drive in the spine
+to the outer bank's pins, then the compare and ready update in the bank. The nomination row covers the bank's ready
+and age flops, select and nomination mux, then the crossing, age compares and nomination register in the spine. The
+payload row includes the macro's read at 218 ps, derated by 10% to 240 ps, with the rest at 5%. The last two rows
+cover paths that start at a register next to the boundary and need only a crossing on that side. The last column
+also takes off the full 100 ps flat skew, should it fall against the path, and the wakeup row then keeps 92 ps.
+
+The bank's port delays follow from its share. Input delay is 1176 ps less the bank share, and output delay is 1176
+ps less the bank share, both relative to the clock at the bank's registers. To count from that point, the bank's
+constraints give the virtual clock of its ports a latency equal to the bank's insertion delay. Minimum delays are 0
+ps. Hold across the boundary is closed in the flat run.
+
+=========================================  ====  =====  ======================  ==========  ===========
+Bank ports                                 Dir   Pins   Path                    Bank share  Port delay
+=========================================  ====  =====  ======================  ==========  ===========
+``wr_``                                    in    133    dispatch write          350         826 input
+``gnt_valid``                              in    2      wakeup                  350         826 input
+``tag_near_``                              in    36     wakeup                  350         826 input
+``tag_far_``, ``fl_``, ``en``, ``rst_n``   in    48     registered in spine     500         676 input
+``nom_``                                   out   46     nomination              480         696 output
+``rd_``                                    out   216    payload                 450         726 output
+``fr_count``, ``occ_count``                out   12     registered in bank      300         876 output
+``scan_in``, ``scan_out``                  both  16     half the period         n/a         50%
+``scan_en``                                in    1      ``shift`` only          n/a         50% in shift
+=========================================  ====  =====  ======================  ==========  ===========
+
+``scan_en`` is held low in ``func`` by case analysis. ``en`` drives the bank's root clock gate, whose clock arrives
+one bank insertion earlier than at the registers, and the bank's own timing counts this against the 676 ps.
+
+Insertion and skew
+^^^^^^^^^^^^^^^^^^
+
+=========================================================  ======  ======
+Quantity                                                   Share   Limit
+=========================================================  ======  ======
+Insertion, ``clk`` port to the bank clock pins (top)        300
+Insertion, bank clock pin to flops and macro pins (bank)   250
+Insertion, ``clk`` port to every register                  550     595
+Skew over spine flops and bank pins with latency (top)     35
+Skew over a bank's flops and macro clock pins (bank)       50
+Published bank latency against flat extraction             15      15
+Flat skew over every flop and macro clock pin              100     100
+=========================================================  ======  ======
+
+All figures are in ps. The spine's flops are balanced to the full 550 ps. The 45 ps left within 595 ps is the
+margin for the bank's latency error and for a longer top tree at the slow corner. The two skew shares and the
+latency error add to the flat limit of 100 ps.
+
+IR drop
+^^^^^^^
+
+=========================  =======  ===============================================
+Level                      Share    Basis
+=========================  =======  ===============================================
+Bank                       1%       from the bank's M5 supply pins to its cells
+Top                        2%       from the M9 mesh to the bank pins and spine cells
+Total on each rail         3%       the two drops add at a bank's cells
+=========================  =======  ===============================================
+
+The bank run takes an ideal supply at its M5 pins, and the top run
+carries every bank's current at those pins, so each level's figure is checked against its own share.
