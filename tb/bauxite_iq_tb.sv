@@ -1,0 +1,1256 @@
+module bauxite_iq_tb;
+
+  import iq_pkg::*;
+  import iq_model_pkg::*;
+  import iq_rename_pkg::*;
+
+  localparam realtime PCLK_PERIOD = 10.0;
+  localparam int RESET_CYCLES = 36;
+  localparam int PRESET_CYCLES = 4;
+  localparam int APB_MAX_WAITS = 10;
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_BANK_EN = 8'h04;
+  localparam bit [7:0] ADDR_STATUS = 8'h08;
+  localparam bit [7:0] ADDR_OCCUPANCY = 8'h0C;
+
+  // run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real pclk_offset;
+  bit clocks_running = 0;
+
+  // design ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic pclk = 0;
+  logic presetn = 0;
+  logic [LANES-1:0] dsp_valid = 0;
+  logic [LANES*2-1:0] dsp_bank = 0;
+  logic [LANES*2-1:0] dsp_class = 0;
+  logic [LANES*2-1:0] dsp_lat = 0;
+  logic [LANES*ROB_W-1:0] dsp_rob = 0;
+  logic [LANES-1:0] dsp_dst_valid = 0;
+  logic [LANES*TAG_W-1:0] dsp_dst = 0;
+  logic [LANES*TAG_W-1:0] dsp_src1 = 0;
+  logic [LANES-1:0] dsp_src1_ready = 0;
+  logic [LANES*TAG_W-1:0] dsp_src2 = 0;
+  logic [LANES-1:0] dsp_src2_ready = 0;
+  logic [LANES*PAYLOAD_W-1:0] dsp_payload = 0;
+  logic fl_valid = 0;
+  logic [ROB_W-1:0] fl_rob = 0;
+  logic [BANKS*CREDIT_W-1:0] crd_count;
+  logic [WK_BUSES-1:0] wk_valid;
+  logic [WK_BUSES*TAG_W-1:0] wk_tag;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [APB_ADDR_W-1:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [PORTS-1:0] iss_valid;
+  logic [PORTS*ROB_W-1:0] iss_rob;
+  logic [PORTS-1:0] iss_dst_valid;
+  logic [PORTS*TAG_W-1:0] iss_dst;
+  logic [PORTS*TAG_W-1:0] iss_src1;
+  logic [PORTS*TAG_W-1:0] iss_src2;
+  logic [PORTS*PAYLOAD_W-1:0] iss_payload;
+  logic [1:0] ld_valid = 0;
+  logic [2*TAG_W-1:0] ld_tag = 0;
+  logic scan_en = 0;
+  logic [TOP_CHAINS-1:0] scan_in = 0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  bauxite_iq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .dsp_valid(dsp_valid),
+    .dsp_bank(dsp_bank),
+    .dsp_class(dsp_class),
+    .dsp_lat(dsp_lat),
+    .dsp_rob(dsp_rob),
+    .dsp_dst_valid(dsp_dst_valid),
+    .dsp_dst(dsp_dst),
+    .dsp_src1(dsp_src1),
+    .dsp_src1_ready(dsp_src1_ready),
+    .dsp_src2(dsp_src2),
+    .dsp_src2_ready(dsp_src2_ready),
+    .dsp_payload(dsp_payload),
+    .fl_valid(fl_valid),
+    .fl_rob(fl_rob),
+    .crd_count(crd_count),
+    .wk_valid(wk_valid),
+    .wk_tag(wk_tag),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .iss_valid(iss_valid),
+    .iss_rob(iss_rob),
+    .iss_dst_valid(iss_dst_valid),
+    .iss_dst(iss_dst),
+    .iss_src1(iss_src1),
+    .iss_src2(iss_src2),
+    .iss_payload(iss_payload),
+    .ld_valid(ld_valid),
+    .ld_tag(ld_tag),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  iq_model model;
+  iq_rename rename;
+  int cycle = 0;
+  int trace_from = -1;
+  int trace_to = -1;
+  event cycle_done;
+  core_in_t applied;
+  core_out_t sampled;
+
+  // apb state as the bench expects it
+  bit [3:0] bank_enable = 4'hF;
+  bit apb_lock = 0;
+  bit apb_background_on = 0;
+  bit apb_background_writes = 0;
+  bit apb_armed = 0;
+  int apb_max_waits = 0;
+  int apb_accesses = 0;
+  realtime core_fall_time = -1000.0;
+  realtime core_rise_time = -1000.0;
+  realtime apb_rise_time = -1000.0;
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // clocks
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(pclk_offset);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // core cycle: check at mid-cycle, then drive the next cycle's inputs
+  initial begin
+    wait (clocks_running);
+    forever begin
+      @(negedge clk);
+      sampled.crd_count = crd_count;
+      sampled.wk_valid = wk_valid;
+      sampled.wk_tag = wk_tag;
+      sampled.iss_valid = iss_valid;
+      sampled.iss_rob = iss_rob;
+      sampled.iss_dst_valid = iss_dst_valid;
+      sampled.iss_dst = iss_dst;
+      sampled.iss_src1 = iss_src1;
+      sampled.iss_src2 = iss_src2;
+      sampled.iss_payload = iss_payload;
+      applied.rst_n = rst_n;
+      if (cycle >= trace_from && cycle <= trace_to) begin
+        $display("cycle %0d rst_n %b dsp %b bank %h rob %h fl %b %h ld %b %h | iss %b rob %h crd %h wk %b %h", cycle,
+                 rst_n, applied.dsp_valid, applied.dsp_bank, applied.dsp_rob, applied.fl_valid, applied.fl_rob,
+                 applied.ld_valid, applied.ld_tag, iss_valid, iss_rob, crd_count, wk_valid, wk_tag);
+      end
+      model.step(cycle, applied, sampled);
+      rename.observe(cycle, applied, sampled);
+      -> cycle_done;
+      @(posedge clk);
+      cycle++;
+      #(period_ns / 4.0);
+      applied = rename.plan(cycle, !rst_n);
+      dsp_valid = applied.dsp_valid;
+      dsp_bank = applied.dsp_bank;
+      dsp_class = applied.dsp_class;
+      dsp_lat = applied.dsp_lat;
+      dsp_rob = applied.dsp_rob;
+      dsp_dst_valid = applied.dsp_dst_valid;
+      dsp_dst = applied.dsp_dst;
+      dsp_src1 = applied.dsp_src1;
+      dsp_src1_ready = applied.dsp_src1_ready;
+      dsp_src2 = applied.dsp_src2;
+      dsp_src2_ready = applied.dsp_src2_ready;
+      dsp_payload = applied.dsp_payload;
+      fl_valid = applied.fl_valid;
+      fl_rob = applied.fl_rob;
+      ld_valid = applied.ld_valid;
+      ld_tag = applied.ld_tag;
+    end
+  end
+
+  // reset edges as seen by the bench
+  always @(negedge rst_n) core_fall_time = $realtime;
+  always @(posedge rst_n) core_rise_time = $realtime;
+  always @(posedge presetn) apb_rise_time = $realtime;
+  always @(negedge presetn) begin
+    bank_enable = 4'hF;
+    if (model != null) model.bank_enable_write(4'hF, cycle);
+  end
+
+  // apb outputs: no completion in reset, nothing unknown after it
+  always @(negedge pclk) begin
+    if (apb_armed && !presetn && apb_pready !== 1'b0) fail("apb_pready not low while presetn is low");
+    if (apb_armed && presetn && $realtime - apb_rise_time > 3 * PCLK_PERIOD) begin
+      if ($isunknown(apb_pready)) fail("apb_pready unknown");
+      if ($isunknown(apb_pslverr)) fail("apb_pslverr unknown");
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // core reset at its minimum length, asserted between clk edges
+  task automatic core_reset(int low_cycles = RESET_CYCLES, bit junk = 1);
+    @(posedge clk);
+    #(period_ns * (0.02 + 0.1 * $urandom_range(100) / 100.0));
+    rst_n = 0;
+    rename.junk_in_reset = junk;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1;
+    rename.junk_in_reset = 0;
+  endtask
+
+  // apb reset at its minimum length; the caller may start an access in the first cycle after it
+  task automatic apb_reset(int low_cycles = PRESET_CYCLES);
+    realtime offset;
+    @(posedge pclk);
+    offset = 0.5 + 2.5 * $urandom_range(100) / 100.0;
+    #(offset);
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    repeat (low_cycles) @(posedge pclk);
+    #(offset + 0.01);
+    presetn = 1;
+  endtask
+
+  // 2: the apb side surely sees the core in reset for the whole access, 0: surely out of it, 1: either
+  function automatic int core_reset_view(realtime start);
+    realtime sync = 3 * PCLK_PERIOD + 1.0;
+    if (!rst_n && core_fall_time <= start - sync && core_rise_time < core_fall_time) return 2;
+    if (rst_n && core_rise_time <= start - sync && core_fall_time < core_rise_time) return 0;
+    return 1;
+  endfunction
+
+  task automatic apb_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata, input bit at_once,
+                            output bit [31:0] rdata, output bit error, output bit abandoned);
+    int waits = 0;
+    int first;
+    int last;
+    realtime start;
+    int view;
+    wait (!apb_lock);
+    apb_lock = 1;
+    rdata = 0;
+    error = 0;
+    abandoned = 0;
+    if (!at_once) begin
+      @(posedge pclk);
+      #1;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    start = $realtime;
+    first = cycle;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        abandoned = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        @(posedge pclk);
+        break;
+      end
+      waits++;
+      if (waits > 3 * APB_MAX_WAITS) begin
+        fail($sformatf("apb access to 0x%02h never completes", addr));
+        abandoned = 1;
+        break;
+      end
+      @(posedge pclk);
+    end
+    last = cycle;
+    view = core_reset_view(start);
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_lock = 0;
+    apb_accesses++;
+    if (abandoned) return;
+
+    // response against the register map
+    if (waits > apb_max_waits) apb_max_waits = waits;
+    case (addr)
+      ADDR_ID, ADDR_BANK_EN: begin
+        if (error) fail($sformatf("apb access to 0x%02h completes with pslverr", addr));
+        if (waits != 0 && start - apb_rise_time > 3 * PCLK_PERIOD) begin
+          fail($sformatf("apb access to 0x%02h takes %0d wait states", addr, waits));
+        end
+        if (!write && addr == ADDR_ID && rdata !== ID_WORD) fail($sformatf("ID reads 0x%08h", rdata));
+        if (!write && addr == ADDR_BANK_EN && rdata !== {28'h0, bank_enable}) begin
+          fail($sformatf("BANK_EN reads 0x%08h, expected 0x%0h", rdata, bank_enable));
+        end
+        if (write && addr == ADDR_BANK_EN) begin
+          bank_enable = wdata[3:0];
+          model.bank_enable_write(wdata[3:0], last);
+        end
+      end
+      ADDR_STATUS, ADDR_OCCUPANCY: begin
+        if (waits > APB_MAX_WAITS) fail($sformatf("apb access to 0x%02h takes %0d wait states", addr, waits));
+        if (view == 2 && !error) fail($sformatf("apb access to 0x%02h during core reset without pslverr", addr));
+        if (view == 0 && error) fail($sformatf("apb access to 0x%02h completes with pslverr", addr));
+        if (error && !write && rdata !== 0) fail($sformatf("apb read of 0x%02h with pslverr returns 0x%08h", addr, rdata));
+        if (!error && view == 0 && !write && addr == ADDR_STATUS) model.check_status(rdata, first, last);
+        if (!error && view == 0 && !write && addr == ADDR_OCCUPANCY) model.check_occupancy(rdata, first, last);
+        if (!error && view == 0 && write && addr == ADDR_STATUS) model.status_clear(wdata[1:0]);
+      end
+      default: begin
+        if (!error) fail($sformatf("apb access to unmapped 0x%02h without pslverr", addr));
+        if (!write && rdata !== 0) fail($sformatf("apb read of unmapped 0x%02h returns 0x%08h", addr, rdata));
+        if (waits > APB_MAX_WAITS) fail($sformatf("apb access to 0x%02h takes %0d wait states", addr, waits));
+      end
+    endcase
+  endtask
+
+  task automatic apb_read(input bit [7:0] addr, output bit [31:0] rdata);
+    bit error;
+    bit abandoned;
+    apb_access(0, addr, 0, 0, rdata, error, abandoned);
+  endtask
+
+  task automatic apb_write(input bit [7:0] addr, input bit [31:0] wdata);
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    apb_access(1, addr, wdata, 0, rdata, error, abandoned);
+  endtask
+
+  task automatic expect_read(input bit [7:0] addr, input bit [31:0] expected);
+    bit [31:0] rdata;
+    apb_read(addr, rdata);
+    if (rdata !== expected) fail($sformatf("apb read of 0x%02h returns 0x%08h, expected 0x%08h", addr, rdata, expected));
+  endtask
+
+  // random register traffic beside the core traffic
+  task automatic apb_background();
+    bit [31:0] rdata;
+    while (apb_background_on) begin
+      int pick = $urandom_range(9);
+      if (pick < 4) apb_read(ADDR_OCCUPANCY, rdata);
+      else if (pick < 6) apb_read(ADDR_STATUS, rdata);
+      else if (pick < 7) apb_read(ADDR_ID, rdata);
+      else if (pick < 8) apb_read(ADDR_BANK_EN, rdata);
+      else if (apb_background_writes) apb_write(ADDR_BANK_EN, 32'($urandom_range(15)) | 32'h9);
+      else apb_read(8'(4 * $urandom_range(4, 63)), rdata);
+      repeat ($urandom_range(2, 12)) @(posedge pclk);
+    end
+  endtask
+
+  // run start: both resets, then the credits of every enabled bank
+  task automatic start_run();
+    rst_n = 0;
+    presetn = 0;
+    clocks_running = 1;
+    repeat (PRESET_CYCLES + 1) @(posedge pclk);
+    #1;
+    presetn = 1;
+    apb_armed = 1;
+    wait (cycle >= 40);
+    @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1;
+    wait_credits();
+    repeat (PRESET_CYCLES) @(posedge pclk);
+  endtask
+
+  task automatic wait_credits();
+    int limit = cycle + 40;
+    while (cycle < limit) begin
+      bit full = 1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_enable[b] && rename.credits[b] != ENTRIES) full = 0;
+      end
+      if (full) return;
+      wait_cycles(1);
+    end
+    fail("credits not returned after reset");
+  endtask
+
+  function automatic bit quiet();
+    if (model.pending.size() != 0) return 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (model.enabled[b] && rename.credits[b] != ENTRIES) return 0;
+    end
+    return 1;
+  endfunction
+
+  // stop new work and let everything issue
+  task automatic drain(int limit = 600);
+    int stop = cycle + limit;
+    rename.random_on = 0;
+    rename.flush_permille = 0;
+    rename.release_all_loads();
+    while (!quiet() && cycle < stop) wait_cycles(1);
+    if (!quiet()) fail($sformatf("queue not drained after %0d cycles (%0d uops pending)", limit, model.pending.size()));
+    wait_cycles(12);
+  endtask
+
+  task automatic send(rn_group g);
+    int limit = cycle + 200;
+    rename.groups.push_back(g);
+    while (g.cycle < 0 && cycle < limit) wait_cycles(1);
+    if (g.cycle < 0) fail("bench: directed group never presented");
+  endtask
+
+  task automatic send_one(rn_uop u);
+    rn_group g = new();
+    g.items.push_back(u);
+    send(g);
+  endtask
+
+  task automatic flush_now(rn_uop older);
+    rn_group g = new();
+    g.flush_valid = 1;
+    g.flush_uop = older;
+    send(g);
+  endtask
+
+  task automatic wait_issued(rn_uop u, int limit = 100);
+    int stop = cycle + limit;
+    while (!u.issued && !u.removed && cycle < stop) wait_cycles(1);
+  endtask
+
+  function automatic void expect_issue(rn_uop u, int expected, string what);
+    if (!u.issued) fail($sformatf("%s: rob 0x%03h not issued, expected in cycle %0d", what, u.rob, expected));
+    else if (u.issued_cycle != expected) begin
+      fail($sformatf("%s: rob 0x%03h issued in cycle %0d, expected %0d (dispatched %0d)", what, u.rob, u.issued_cycle,
+                     expected, u.cycle));
+    end
+  endfunction
+
+  function automatic void traffic_defaults();
+    rename.random_on = 1;
+    foreach (rename.bank_pct[b]) rename.bank_pct[b] = 100;
+    rename.class0_pct = 70;
+    rename.fixed_class = -1;
+    rename.lat_weight = '{4, 3, 2, 1};
+    rename.dst_pct = 85;
+    rename.src_pct = 60;
+    rename.busy_pct = 10;
+    rename.chain_pct = 0;
+    rename.load_pct = 5;
+    rename.flush_permille = 0;
+    rename.flush_burst_pct = 0;
+  endfunction
+
+  function automatic void traffic_random();
+    rename.random_on = 1;
+    foreach (rename.bank_pct[b]) rename.bank_pct[b] = $urandom_range(4) == 0 ? $urandom_range(0, 40) : 100;
+    rename.class0_pct = $urandom_range(100);
+    rename.fixed_class = -1;
+    foreach (rename.lat_weight[i]) rename.lat_weight[i] = $urandom_range(4);
+    rename.lat_weight[$urandom_range(3)] += 1;
+    rename.dst_pct = $urandom_range(40, 100);
+    rename.src_pct = $urandom_range(100);
+    rename.busy_pct = $urandom_range(60);
+    rename.chain_pct = $urandom_range(3) == 0 ? $urandom_range(100) : 0;
+    rename.load_pct = $urandom_range(30);
+    rename.load_span = $urandom_range(4, 20);
+    rename.flush_permille = $urandom_range(3) == 0 ? 0 : $urandom_range(5, 40);
+    rename.flush_burst_pct = $urandom_range(50);
+  endfunction
+
+  task automatic finish_run(bit check_status = 1);
+    bit [31:0] rdata;
+    apb_background_on = 0;
+    wait (!apb_lock);
+    drain();
+    if (bank_enable != 4'hF) begin
+      apb_write(ADDR_BANK_EN, 32'hF);
+      wait_cycles(20);
+    end
+    if (check_status) expect_read(ADDR_STATUS, 0);
+    expect_read(ADDR_OCCUPANCY, 0);
+    wait_cycles(4);
+    model.final_check();
+    if (rename.unintended != 0) fail($sformatf("bench sent %0d lanes that it did not mean to be discarded", rename.unintended));
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE uops %0d", model.issued_total);
+    $display("run %s: %0d uops issued, %0d lanes offered, %0d flushes, %0d apb accesses, peak %0d", test_name,
+             model.issued_total, rename.lanes_offered, rename.flushes, apb_accesses, model.peak);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
+  endtask
+
+  // sustained four lanes a cycle, one per bank
+  task automatic test_workload();
+    int window = 2000;
+    int start;
+    longint issued_start;
+    longint offered_start;
+    realtime time_start;
+    real rate;
+    start_run();
+    traffic_defaults();
+    rename.src_pct = 50;
+    rename.busy_pct = 4;
+    rename.load_pct = 10;
+    rename.load_min = 3;
+    rename.load_span = 8;
+    apb_background_on = 1;
+    fork
+      apb_background();
+    join_none
+    wait_cycles(300);
+    start = cycle;
+    issued_start = model.issued_total;
+    offered_start = rename.lanes_offered;
+    time_start = $realtime;
+    wait_cycles(window);
+    rate = real'(model.issued_total - issued_start) / window;
+    $display("FIGURE issue_rate %0.4f", rate);
+    $display("FIGURE offer_rate %0.4f", real'(rename.lanes_offered - offered_start) / window);
+    $display("FIGURE steady_start_ns %0.1f", time_start);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    if (rate < 3.96) fail($sformatf("sustained issue rate %0.4f, the specification requires four a cycle", rate));
+    finish_run();
+  endtask
+
+  // six uops in one cycle: every half of both sides wakes at once
+  task automatic test_peak();
+    start_run();
+    for (int wave = 0; wave < 4; wave++) begin
+      rn_load loads[2];
+      foreach (loads[s]) loads[s] = rename.new_load(s, 1, cycle);
+      for (int i = 0; i < 24; i++) begin
+        rn_group g = new();
+        for (int b = 0; b < BANKS; b++) begin
+          int cls = wave == 0 ? 1 + (i + b) % 3 : wave == 1 ? 0 : $urandom_range(3);
+          rn_uop u = rename.make_uop(b, cls, wave < 2 ? 1 : $urandom_range(1, 4), wave >= 2);
+          u.src1_load = loads[b / 2];
+          g.items.push_back(u);
+        end
+        send(g);
+      end
+      wait_cycles(4);
+      foreach (loads[s]) rename.release_load(loads[s]);
+      drain();
+    end
+    $display("FIGURE peak_issue %0d", model.peak);
+    if (model.peak != PORTS) fail($sformatf("peak issue %0d in one cycle, the specification gives %0d", model.peak, PORTS));
+    finish_run();
+  endtask
+
+  // exact latencies with no contention
+  task automatic test_latency();
+    start_run();
+
+    // dispatch to issue
+    for (int b = 0; b < BANKS; b++) begin
+      for (int cls = 0; cls < 4; cls++) begin
+        rn_uop u = rename.make_uop(b, cls, $urandom_range(1, 4), $urandom_range(1));
+        send_one(u);
+        wait_issued(u, 20);
+        expect_issue(u, u.cycle + 6, "dispatch to issue");
+        wait_cycles(2);
+      end
+    end
+
+    // dependent of a producer of latency L, same and far side
+    for (int lat = 1; lat <= 4; lat++) begin
+      for (int pb = 0; pb < BANKS; pb++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int cb = kind == 0 ? pb : kind == 1 ? pb ^ 1 : pb ^ 2;
+          rn_group g = new();
+          rn_uop p = rename.make_uop(pb, 1, lat, 1);
+          rn_uop c = rename.make_uop(cb, 2, $urandom_range(1, 4), 1);
+          if ($urandom_range(1)) c.src1_uop = p;
+          else c.src2_uop = p;
+          g.items.push_back(p);
+          if (kind != 0) g.items.push_back(c);
+          send(g);
+          if (kind == 0) send_one(c);
+          wait_issued(c, 30);
+          expect_issue(p, p.cycle + 6, "producer");
+          expect_issue(c, p.issued_cycle + lat + (kind == 2 ? 2 : 1), kind == 2 ? "far-side dependent" : "same-side dependent");
+          wait_cycles(6);
+        end
+      end
+    end
+
+    // dependent dispatched around its producer's broadcast
+    for (int delay = 0; delay <= 7; delay++) begin
+      for (int far = 0; far < 2; far++) begin
+        rn_uop p = rename.make_uop(0, 1, 1, 1);
+        rn_uop c = rename.make_uop(far ? 2 : 1, 1, 1, 1);
+        int bus_cycle;
+        c.src1_uop = p;
+        if (delay == 0) begin
+          rn_group g = new();
+          g.items = '{p, c};
+          send(g);
+        end else begin
+          send_one(p);
+          wait_cycles(delay - 1);
+          send_one(c);
+        end
+        wait_issued(c, 30);
+        bus_cycle = p.cycle + 3;
+        expect_issue(c, c.cycle + 6 > bus_cycle + 5 + far ? c.cycle + 6 : bus_cycle + 5 + far, "dispatch window");
+        wait_cycles(4);
+      end
+    end
+
+    // load return to a waiting uop
+    for (int side = 0; side < 2; side++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        rn_load ld = rename.new_load(side, 1, cycle);
+        rn_uop c = rename.make_uop(b, $urandom_range(3), $urandom_range(1, 4), 1);
+        c.src2_load = ld;
+        send_one(c);
+        wait_cycles(8);
+        rename.release_load(ld);
+        wait_issued(c, 30);
+        expect_issue(c, ld.presented_cycle + (b / 2 == side ? 6 : 7), "load-return dependent");
+        wait_cycles(2);
+      end
+    end
+    finish_run();
+  endtask
+
+  // back-to-back one-cycle uops: every granted entry must leave exactly once
+  task automatic test_duplicate();
+    int start;
+    longint issued_start;
+    start_run();
+    traffic_defaults();
+    rename.lat_weight = '{1, 0, 0, 0};
+    rename.dst_pct = 100;
+    rename.load_pct = 0;
+
+    // one bank, independent
+    rename.bank_pct = '{100, 0, 0, 0};
+    rename.src_pct = 0;
+    rename.class0_pct = 100;
+    wait_cycles(50);
+    start = cycle;
+    issued_start = model.issued_total;
+    wait_cycles(300);
+    $display("FIGURE single_bank_rate %0.3f", real'(model.issued_total - issued_start) / (cycle - start));
+
+    // one bank, one port
+    rename.class0_pct = 0;
+    rename.fixed_class = 1;
+    wait_cycles(300);
+    rename.fixed_class = -1;
+
+    // chains of one-cycle dependents in every bank
+    rename.bank_pct = '{100, 100, 100, 100};
+    rename.chain_pct = 100;
+    rename.src_pct = 100;
+    rename.class0_pct = 50;
+    wait_cycles(400);
+
+    // mixed
+    rename.chain_pct = 30;
+    rename.busy_pct = 50;
+    wait_cycles(400);
+    finish_run();
+  endtask
+
+  // oldest uop against a stream of younger, longer-latency uops bound to one port
+  task automatic test_starve();
+    int worst = 0;
+    int cases[6][3] = '{'{1, 2, 0}, '{1, 2, 1}, '{1, 3, 0}, '{2, 4, 0}, '{1, 4, 1}, '{2, 3, 1}};
+    start_run();
+    for (int n = 0; n < 12; n++) begin
+      int x_lat = cases[n % 6][0];
+      int s_lat = cases[n % 6][1];
+      int side = cases[n % 6][2];
+      rn_load ld = rename.new_load(side, 1, cycle);
+      rn_uop x = rename.make_uop(0, 1, x_lat, 1);
+      int first;
+      x.src1_load = ld;
+      send_one(x);
+      traffic_defaults();
+      rename.bank_pct = '{100, 100, 0, 0};
+      rename.fixed_class = 1;
+      rename.lat_weight = '{0, 0, 0, 0};
+      rename.lat_weight[s_lat - 1] = 1;
+      rename.dst_pct = 100;
+      rename.src_pct = 0;
+      rename.load_pct = 0;
+      wait_cycles(12 + n);
+      rename.release_load(ld);
+      wait_issued(x, 80);
+      first = ld.presented_cycle + (side == 0 ? 6 : 7);
+      if (!x.issued) fail($sformatf("oldest uop X (latency %0d) starved by latency-%0d uops", x_lat, s_lat));
+      else begin
+        if (x.issued_cycle - first > worst) worst = x.issued_cycle - first;
+        if (x.issued_cycle > first + 4) begin
+          fail($sformatf("oldest uop X (latency %0d) issued in cycle %0d, at most %0d allowed against latency-%0d uops",
+                         x_lat, x.issued_cycle, first + 4, s_lat));
+        end
+      end
+      drain();
+    end
+    $display("FIGURE starve_max_wait %0d", worst);
+    finish_run();
+  endtask
+
+  // flush in every pipeline cycle, tag reuse at F+3, repeated flushes at full rate
+  task automatic test_flush();
+    start_run();
+
+    // one young uop, flushed k cycles after its dispatch
+    for (int lat = 1; lat <= 4; lat += 3) begin
+      for (int k = 0; k <= 6; k++) begin
+        rn_group g = new();
+        rn_uop older = rename.make_uop(1, 1, 1, 1);
+        rn_uop young = rename.make_uop(0, 2, lat, 1);
+        rn_uop consumer = rename.make_uop(2, 0, 1, 1);
+        consumer.src1_uop = young;
+        g.items.push_back(older);
+        g.items.push_back(young);
+        g.items.push_back(consumer);
+        if (k == 0) begin
+          g.flush_valid = 1;
+          g.flush_uop = older;
+        end
+        send(g);
+        if (k > 0) begin
+          wait_cycles(k - 1);
+          flush_now(older);
+        end
+        wait_cycles(12);
+        expect_issue(older, older.cycle + 6, "older uop across a flush");
+        if (k == 6) expect_issue(young, young.cycle + 6, "uop issued in the flush cycle");
+        else if (young.issued) fail($sformatf("uop flushed %0d cycles after dispatch issued", k));
+        if (consumer.issued) fail("consumer of a flushed uop issued");
+      end
+    end
+
+    // flushed while waiting in the entry array
+    begin
+      rn_load ld = rename.new_load(1, 1, cycle);
+      rn_uop older = rename.make_uop(3, 0, 2, 1);
+      rn_uop young = rename.make_uop(2, 0, 3, 1);
+      rn_group g = new();
+      older.src1_load = ld;
+      young.src1_load = ld;
+      g.items.push_back(older);
+      g.items.push_back(young);
+      send(g);
+      wait_cycles(10);
+      flush_now(older);
+      rename.release_load(ld);
+      wait_cycles(12);
+      if (young.issued) fail("waiting uop issued after its flush");
+    end
+
+    // tags of squashed producers reused by new-path uops at F+3
+    for (int lat = 1; lat <= 4; lat++) begin
+      for (int due = 0; due < 2; due++) begin
+        rn_group g = new();
+        rn_group renewed = new();
+        rn_uop older = rename.make_uop(1, 2, 1, 1);
+        rn_uop wrong = rename.make_uop(0, 1, lat, 1);
+        rn_uop wrong_consumer = rename.make_uop(2, 2, 1, 1);
+        rn_uop producer = rename.make_uop($urandom_range(1), 3, 1, 1);
+        rn_uop consumer = rename.make_uop(producer.bank ^ $urandom_range(1, 3), 0, 1, 1);
+        wrong_consumer.src1_uop = wrong;
+        consumer.src1_uop = producer;
+        g.items.push_back(older);
+        g.items.push_back(wrong);
+        g.items.push_back(wrong_consumer);
+        send(g);
+        wait_cycles(1 + lat - due);
+        flush_now(older);
+        wait_cycles(2);
+        renewed.items.push_back(producer);
+        renewed.items.push_back(consumer);
+        send(renewed);
+        if (renewed.cycle != rename.last_flush_cycle + 3) fail("bench: new path not dispatched at F+3");
+        if (producer.dst != wrong.dst) fail("bench: squashed tag not reused at F+3");
+        wait_issued(consumer, 30);
+        expect_issue(producer, producer.cycle + 6, "new-path producer on a reused tag");
+        expect_issue(consumer, producer.issued_cycle + 1 + (consumer.bank / 2 == producer.bank / 2 ? 1 : 2),
+                     "new-path dependent on a reused tag");
+        wait_cycles(4);
+      end
+    end
+
+    // flushes in consecutive cycles
+    for (int n = 0; n < 6; n++) begin
+      rn_uop a = rename.make_uop(0, 0, 1, 1);
+      rn_uop b = rename.make_uop(1, 0, 2, 1);
+      rn_uop c = rename.make_uop(2, 0, 3, 1);
+      rn_uop d = rename.make_uop(3, 0, 4, 1);
+      rn_group g = new();
+      g.items = '{a, b, c, d};
+      send(g);
+      wait_cycles(n);
+      flush_now(n % 2 ? b : c);
+      flush_now(n % 2 ? c : a);
+      wait_cycles(10);
+    end
+
+    // repeated flushes at full rate
+    traffic_defaults();
+    rename.flush_permille = 30;
+    rename.flush_burst_pct = 30;
+    rename.load_pct = 15;
+    rename.busy_pct = 30;
+    wait_cycles(4000);
+    $display("FIGURE flushes %0d", rename.flushes);
+    finish_run();
+  endtask
+
+  // each reset alone in traffic, both together, and a disabled bank across a core reset
+  task automatic test_reset();
+    bit [31:0] rdata;
+    start_run();
+    traffic_defaults();
+    rename.flush_permille = 10;
+    rename.load_pct = 10;
+
+    // core reset alone, with register reads while it is low
+    for (int n = 0; n < 3; n++) begin
+      wait_cycles($urandom_range(100, 300));
+      fork
+        core_reset();
+        begin
+          wait_cycles(20);
+          apb_read(n == 1 ? ADDR_STATUS : ADDR_OCCUPANCY, rdata);
+          apb_read(ADDR_BANK_EN, rdata);
+        end
+      join
+      wait_cycles(12);
+      for (int b = 0; b < BANKS; b++) begin
+        if (rename.first_lane_cycle[b] != rename.first_credit_cycle[b] + 1) begin
+          fail($sformatf("bank %0d: first credit in cycle %0d, first lane accepted in cycle %0d", b,
+                         rename.first_credit_cycle[b], rename.first_lane_cycle[b]));
+        end
+      end
+      expect_read(ADDR_STATUS, 0);
+    end
+
+    // disabled bank across a core reset
+    apb_write(ADDR_BANK_EN, 32'hB);
+    wait_cycles(60);
+    core_reset();
+    wait_cycles(30);
+    if (rename.credits[2] != 0) fail($sformatf("disabled bank 2 returned %0d credits after reset", rename.credits[2]));
+    apb_write(ADDR_BANK_EN, 32'hF);
+    wait_cycles(20);
+    if (rename.first_credit_cycle[2] < 0) fail("bank 2 returned no credits when enabled after reset");
+
+    // apb reset alone, with a disabled bank holding credits
+    for (int n = 0; n < 2; n++) begin
+      apb_write(ADDR_BANK_EN, n ? 32'h6 : 32'hD);
+      wait_cycles($urandom_range(40, 120));
+      apb_reset();
+      expect_first_access(n);
+      expect_read(ADDR_BANK_EN, 32'hF);
+      wait_cycles(30);
+    end
+
+    // both resets at their minimum length, from a random state
+    for (int n = 0; n < 3; n++) begin
+      traffic_random();
+      apb_background_on = 1;
+      apb_background_writes = 1;
+      fork
+        apb_background();
+      join_none
+      wait_cycles($urandom_range(80, 400));
+      apb_background_on = 0;
+      wait (!apb_lock);
+      fork
+        core_reset();
+        begin
+          #($urandom_range(0, 20) * 1.0);
+          apb_reset();
+          expect_first_access(n);
+        end
+      join
+      wait_cycles(8);
+      expect_read(ADDR_STATUS, 0);
+    end
+    traffic_defaults();
+    wait_cycles(200);
+    finish_run();
+  endtask
+
+  // the access in the first pclk cycle after presetn rises
+  task automatic expect_first_access(int n);
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    case (n % 3)
+      0: begin
+        apb_access(0, ADDR_ID, 0, 1, rdata, error, abandoned);
+        if (abandoned || error || rdata !== ID_WORD) fail($sformatf("first access after presetn reads ID 0x%08h", rdata));
+      end
+      1: begin
+        apb_access(0, ADDR_BANK_EN, 0, 1, rdata, error, abandoned);
+        if (abandoned || error || rdata !== 32'hF) fail($sformatf("first access after presetn reads BANK_EN 0x%08h", rdata));
+      end
+      default: begin
+        apb_access(0, ADDR_STATUS, 0, 1, rdata, error, abandoned);
+        if (abandoned) fail("first access after presetn abandoned");
+      end
+    endcase
+  endtask
+
+  // each reset asserted in each pclk cycle of a transfer to a core-domain register
+  task automatic test_reset_apb();
+    bit [31:0] rdata;
+    int length = 12;
+    start_run();
+    traffic_defaults();
+    rename.load_pct = 10;
+    for (int which = 0; which < 2; which++) begin
+      for (int k = 0; k < length; k++) begin
+        bit [7:0] addr = k % 2 ? ADDR_STATUS : ADDR_OCCUPANCY;
+        bit write = k % 4 == 3;
+        bit error;
+        bit abandoned;
+        wait_cycles($urandom_range(30, 90));
+        fork
+          apb_access(write, addr, write ? 32'h3 : 0, 0, rdata, error, abandoned);
+          begin
+            @(posedge pclk);
+            repeat (k) @(posedge pclk);
+            if (which == 0) core_reset();
+            else apb_reset();
+          end
+        join
+        if (which == 1) expect_first_access(k);
+        wait_cycles(20);
+        if (addr == ADDR_STATUS) expect_read(addr, 0);
+        else apb_read(addr, rdata);
+      end
+    end
+    finish_run();
+  endtask
+
+  // protocol errors at a full bank, STATUS over apb
+  task automatic test_errors();
+    rn_load ld;
+    bit [31:0] rdata;
+    start_run();
+    ld = rename.new_load(0, 1, cycle);
+
+    // 28 uops waiting in bank 0
+    for (int i = 0; i < 28; i++) begin
+      rn_uop u = rename.make_uop(0, $urandom_range(3), $urandom_range(1, 4), 1);
+      u.src1_load = ld;
+      send_one(u);
+    end
+    wait_cycles(10);
+    expect_read(ADDR_STATUS, 0);
+    expect_read(ADDR_OCCUPANCY, 28);
+
+    // bank conflict alone
+    send(error_group(2, 1, ld));
+    wait_cycles(12);
+    expect_read(ADDR_STATUS, 2);
+    apb_write(ADDR_STATUS, 0);
+    expect_read(ADDR_STATUS, 2);
+    apb_write(ADDR_STATUS, 2);
+    expect_read(ADDR_STATUS, 0);
+
+    // both in one cycle: one accepted, two conflicts, one without a credit
+    send(error_group(4, 3, ld));
+    wait_cycles(12);
+    expect_read(ADDR_STATUS, 3);
+    apb_write(ADDR_STATUS, 1);
+    expect_read(ADDR_STATUS, 2);
+    apb_write(ADDR_STATUS, 2);
+    expect_read(ADDR_STATUS, 0);
+
+    // fill the bank, then lanes without a credit
+    while (rename.credits[0] > 0) begin
+      rn_uop u = rename.make_uop(0, 0, 1, 1);
+      u.src1_load = ld;
+      send_one(u);
+    end
+    wait_cycles(10);
+    expect_read(ADDR_OCCUPANCY, 32);
+    send(error_group(1, 1, ld));
+    send(error_group(2, 2, ld));
+    wait_cycles(12);
+    expect_read(ADDR_STATUS, 1);
+    expect_read(ADDR_OCCUPANCY, 32);
+    if (model.account[0].credits != 0) fail("credits changed by lanes without a credit");
+    apb_write(ADDR_STATUS, 3);
+    expect_read(ADDR_STATUS, 0);
+
+    // the same at a full bank with traffic on the other banks
+    traffic_defaults();
+    rename.bank_pct = '{0, 100, 100, 100};
+    wait_cycles(50);
+    send(error_group(3, 3, ld));
+    wait_cycles(12);
+    expect_read(ADDR_STATUS, 1);
+    apb_write(ADDR_STATUS, 1);
+    rename.release_load(ld);
+    wait_cycles(60);
+    expect_read(ADDR_STATUS, 0);
+    finish_run(0);
+  endtask
+
+  // lanes to bank 0 in one cycle; the first ones use credits, the rest are sent without one
+  function automatic rn_group error_group(int lanes, int without, rn_load ld);
+    rn_group g = new();
+    for (int i = 0; i < lanes; i++) begin
+      rn_uop u = rename.make_uop(0, $urandom_range(3), $urandom_range(1, 4), $urandom_range(1));
+      u.src2_load = ld;
+      u.without_credit = i >= lanes - without;
+      g.items.push_back(u);
+    end
+    return g;
+  endfunction
+
+  // bank disable and enable with credits outstanding
+  task automatic test_enable();
+    bit [31:0] rdata;
+    rn_load ld;
+    start_run();
+    traffic_defaults();
+
+    // bank 0 disabled in traffic, drains, all its credits withheld
+    wait_cycles(150);
+    apb_write(ADDR_BANK_EN, 32'hE);
+    wait_cycles(150);
+    if (rename.credits[0] != 0) fail($sformatf("rename holds %0d credits of disabled bank 0", rename.credits[0]));
+    apb_read(ADDR_OCCUPANCY, rdata);
+    if (rdata[5:0] != 0) fail($sformatf("disabled bank 0 holds %0d entries", rdata[5:0]));
+    wait_cycles(40);
+    apb_write(ADDR_BANK_EN, 32'hF);
+    wait_cycles(30);
+
+    // disabled while holding uops that cannot issue, enabled again before they do
+    ld = rename.new_load(1, 1, cycle);
+    for (int i = 0; i < 6; i++) begin
+      rn_group g = new();
+      rn_uop a = rename.make_uop(1, 0, $urandom_range(1, 4), 1);
+      rn_uop b = rename.make_uop(3, 0, $urandom_range(1, 4), 1);
+      a.src1_load = ld;
+      b.src2_load = ld;
+      g.items = '{a, b};
+      send(g);
+    end
+    apb_write(ADDR_BANK_EN, 32'h5);
+    wait_cycles(100);
+    apb_write(ADDR_BANK_EN, 32'hF);
+    wait_cycles(20);
+    rename.release_load(ld);
+    wait_cycles(100);
+
+    // every bank disabled, the whole queue empties and stops
+    apb_write(ADDR_BANK_EN, 32'h0);
+    wait_cycles(200);
+    for (int b = 0; b < BANKS; b++) begin
+      if (rename.credits[b] != 0) fail($sformatf("rename holds %0d credits of disabled bank %0d", rename.credits[b], b));
+    end
+    if (model.pending.size() != 0) fail("disabled banks did not drain");
+    expect_read(ADDR_OCCUPANCY, 0);
+    apb_write(ADDR_BANK_EN, 32'hF);
+    wait_cycles(100);
+
+    // enables written at random with traffic
+    apb_background_on = 1;
+    apb_background_writes = 1;
+    fork
+      apb_background();
+    join_none
+    wait_cycles(2500);
+    finish_run();
+  endtask
+
+  // register map
+  task automatic test_apb();
+    bit [31:0] rdata;
+    rn_load loads[2];
+    int counts[BANKS] = '{5, 11, 17, 31};
+    start_run();
+    expect_read(ADDR_ID, ID_WORD);
+    apb_write(ADDR_ID, 32'h0);
+    expect_read(ADDR_ID, ID_WORD);
+    expect_read(ADDR_BANK_EN, 32'hF);
+    apb_write(ADDR_BANK_EN, 32'h5);
+    expect_read(ADDR_BANK_EN, 32'h5);
+    apb_write(ADDR_BANK_EN, 32'hFFFF_FFF0);
+    expect_read(ADDR_BANK_EN, 32'h0);
+    apb_write(ADDR_BANK_EN, 32'hF);
+    wait_cycles(20);
+    expect_read(ADDR_STATUS, 0);
+    expect_read(ADDR_OCCUPANCY, 0);
+
+    // known contents
+    foreach (loads[s]) loads[s] = rename.new_load(s, 1, cycle);
+    for (int i = 0; i < 31; i++) begin
+      rn_group g = new();
+      for (int b = 0; b < BANKS; b++) begin
+        if (i < counts[b]) begin
+          rn_uop u = rename.make_uop(b, $urandom_range(3), $urandom_range(1, 4), 1);
+          u.src1_load = loads[b / 2];
+          g.items.push_back(u);
+        end
+      end
+      send(g);
+    end
+    wait_cycles(10);
+    expect_read(ADDR_OCCUPANCY, {2'b0, 6'(counts[3]), 2'b0, 6'(counts[2]), 2'b0, 6'(counts[1]), 2'b0, 6'(counts[0])});
+    apb_write(ADDR_OCCUPANCY, 32'h0);
+    expect_read(ADDR_OCCUPANCY, {2'b0, 6'(counts[3]), 2'b0, 6'(counts[2]), 2'b0, 6'(counts[1]), 2'b0, 6'(counts[0])});
+
+    // unmapped addresses
+    for (int a = 16; a < 256; a += 4) begin
+      apb_read(8'(a), rdata);
+      if (a % 32 == 16) apb_write(8'(a), 32'hFFFF_FFFF);
+    end
+    expect_read(ADDR_BANK_EN, 32'hF);
+    expect_read(ADDR_STATUS, 0);
+
+    // core reset: core-domain registers fail, apb-domain ones work
+    fork
+      core_reset(RESET_CYCLES * 8, 0);
+      begin
+        wait_cycles(45);
+        expect_read(ADDR_ID, ID_WORD);
+        apb_read(ADDR_STATUS, rdata);
+        apb_read(ADDR_OCCUPANCY, rdata);
+        apb_write(ADDR_STATUS, 32'h3);
+        apb_write(ADDR_BANK_EN, 32'h7);
+        expect_read(ADDR_BANK_EN, 32'h7);
+      end
+    join
+    wait_cycles(30);
+    if (rename.credits[3] != 0) fail("bank 3 disabled during core reset returned credits");
+    apb_write(ADDR_BANK_EN, 32'hF);
+    wait_cycles(20);
+    expect_read(ADDR_OCCUPANCY, 0);
+
+    // apb reset with the bench requesting a transfer throughout
+    fork
+      apb_reset(8);
+      begin
+        @(negedge presetn);
+        #1;
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_paddr = ADDR_ID;
+        @(posedge pclk);
+        #1;
+        apb_penable = 1;
+      end
+    join
+    apb_psel = 0;
+    apb_penable = 0;
+    expect_first_access(0);
+    apb_reset();
+    expect_first_access(2);
+    $display("FIGURE apb_max_wait %0d", apb_max_waits);
+    traffic_defaults();
+    apb_background_on = 1;
+    fork
+      apb_background();
+    join_none
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  // everything at random
+  task automatic test_random();
+    start_run();
+    apb_background_on = 1;
+    apb_background_writes = 1;
+    fork
+      apb_background();
+    join_none
+    for (int phase = 0; phase < 12; phase++) begin
+      traffic_random();
+      wait_cycles($urandom_range(200, 500));
+      if ($urandom_range(3) == 0) begin
+        rename.random_on = 0;
+        wait_cycles($urandom_range(5, 40));
+      end
+    end
+    finish_run();
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us = 60.0;
+    void'($value$plusargs("timeout_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in cycle %0d", limit_us, cycle);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    void'($urandom(seed));
+    pclk_offset = 3.37 + 0.713 * (seed % 7);
+    model = new();
+    rename = new();
+    $display("run %s seed %0d clk %0.3f ns pclk offset %0.3f ns", test_name, seed, period_ns, pclk_offset);
+    case (test_name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "latency": test_latency();
+      "duplicate": test_duplicate();
+      "starve": test_starve();
+      "flush": test_flush();
+      "reset": test_reset();
+      "reset_apb": test_reset_apb();
+      "errors": test_errors();
+      "enable": test_enable();
+      "apb": test_apb();
+      "random": test_random();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
