@@ -248,8 +248,10 @@ broadcast in cycle D-2 or earlier is never woken.
 Tag slots. Each issue port has one tag bus, and at most one tag is driven on it in a cycle. A nomination is
 granted only if the bus cycle that its latency needs is free. A uop without a destination needs no bus cycle.
 When the oldest nomination of a port is refused because its bus cycle is taken, the port holds the bus cycle
-that the same uop needs if it is nominated again two cycles later, and grants it to no younger nomination. Such
-a uop is therefore granted at its next nomination unless an older nomination of that port takes the cycle.
+that the same uop needs if it is nominated again two cycles later, and grants it to no younger nomination. A
+latency-4 grant of the previous cycle can already own that bus cycle when the refused uop has latency 1. The port
+then holds the bus cycle of the nomination after, four cycles later. Such a uop is therefore granted no later
+than four cycles after its refusal unless an older nomination of that port takes the cycle.
 
 Flush
 ^^^^^

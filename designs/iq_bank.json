@@ -1,0 +1,72 @@
+{
+  "top": "iq_bank",
+  "files": [
+    "rtl/iq_pkg.sv",
+    "rtl/iq_clock_gate.sv",
+    "rtl/iq_payload_ram.sv",
+    "rtl/iq_alloc.sv",
+    "rtl/iq_entry_array.sv",
+    "rtl/iq_wakeup.sv",
+    "rtl/iq_age_select.sv",
+    "rtl/iq_flush_match.sv",
+    "rtl/iq_payload.sv",
+    "rtl/iq_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bauxite_iq_tb",
+    "files": [
+      "rtl/iq_sync.sv",
+      "rtl/iq_reset_sync.sv",
+      "rtl/iq_dispatch.sv",
+      "rtl/iq_credit.sv",
+      "rtl/iq_merge.sv",
+      "rtl/iq_tag_delay.sv",
+      "rtl/iq_issue.sv",
+      "rtl/iq_apb.sv",
+      "rtl/bauxite_iq.sv",
+      "tb/iq_model.sv",
+      "tb/iq_rename.sv",
+      "tb/bauxite_iq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/iq_model.sv",
+  "macros": [
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/iq_bank/config.mk",
+    "sdc": [
+      "constraints/iq_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
