@@ -55,15 +55,28 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=peak",
+      "+test=latency",
+      "+test=duplicate",
+      "+test=starve",
+      "+test=flush +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset_apb +seed=3",
+      "+test=errors",
+      "+test=enable +seed=4",
+      "+test=apb",
+      "+test=random +seed=5"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/iq_model.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "iq_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,48 @@
+include = "signoff/bauxite_iq.limits.toml"
+design = "designs/bauxite_iq.json"
+patience = 6
+
+[files]
+synth = "build/bauxite_iq/results/asap7/bauxite_iq/base/1_2_yosys.v"
+odb = "build/bauxite_iq/results/asap7/bauxite_iq/base/6_final.odb"
+gds = "build/bauxite_iq/results/asap7/bauxite_iq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bauxite_iq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bauxite_iq.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "iq_bank"
+lef = "build/bauxite_iq/bank/iq_bank.lef"
+gds = "build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.gds"
+lib = { slow = "build/bauxite_iq/bank/iq_bank_slow.lib", typical = "build/bauxite_iq/bank/iq_bank_typ.lib", fast = "build/bauxite_iq/bank/iq_bank_fast.lib" }
+report = "build/signoff/iq_bank/report.json"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "outside resets, asserted asynchronously and released through two-flop synchronizers in their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bank_en*", "u_apb.request", "u_apb.acknowledge"]
+reason = "bank enables, and the request and acknowledge of the occupancy and status handshake, each through iq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_*", "u_apb.clear*", "u_apb.write_access", "u_apb.status_access"]
+reason = "held while the request or acknowledge is up, and taken only after the synchronized handshake edge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement order after floorplanning"
