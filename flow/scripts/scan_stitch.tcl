@@ -1,0 +1,103 @@
+set block [ord::get_db_block]
+set chains $::env(BANK_CHAINS)
+
+# the stock step skips a placement once every pin is placed; the chains need one
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+if {![llength $flops]} {
+  error "scan_stitch: no scan flops"
+}
+if {![[lindex $flops 0] isPlaced]} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan_out is tied low in the RTL; its tie cell goes when the port is taken over
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {![llength [$old getBTerms]]} {
+      foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {![llength [$old getITerms]]} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One horizontal band of flops a chain, from south to north. A chain runs west through the lower half of its band
+# and back east through the upper half, so that it starts and ends near its ports on the east edge.
+set placed {}
+foreach inst $flops {
+  lappend placed [list $inst {*}[centre $inst]]
+}
+set placed [lsort -integer -index 2 $placed]
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set total [llength $placed]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set band [lrange $placed $first $last]
+  set middle [expr {[llength $band] / 2}]
+  set westward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+  set eastward [lsort -integer -index 1 [lrange $band $middle end]]
+  set order [lmap entry [concat $westward $eastward] {lindex $entry 0}]
+
+  set net [port_net "scan_in\[$chain\]"]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
+  }
+  drive_port "scan_out\[$chain\]" $net
+
+  puts "scan_stitch: chain $chain, [llength $order] flops"
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
