@@ -48,8 +48,8 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 
 * Every entry, every uop in flight and every delayed tag is discarded. The issue queue does not return their
   credits. Rename shares this reset and clears its own credits and busy table.
-* While the core domain is in reset, ``dsp_``, ``fl_`` and ``ld_`` are ignored, ``iss_valid``, ``wk_valid``
-  and ``crd_count`` are zero.
+* While the core domain is in reset, ``dsp_``, ``fl_`` and ``ld_`` are ignored. ``iss_valid``, ``wk_valid``
+  and ``crd_count`` are zero from the second ``clk`` edge after ``rst_n`` falls.
 * The credit counts held for rename restart from zero. Once the spine and a bank are out of reset, that bank's
   ``ENTRIES`` credits are returned on ``crd_count`` in one cycle, no later than six cycles after ``rst_n``
   rises. A bank that is disabled in ``BANK_EN`` at that moment returns nothing until it is enabled.
@@ -197,7 +197,8 @@ then returns ``ENTRIES`` credits for each enabled bank.
 A lane presented in cycle D is written into its bank at the end of cycle D+1. The issue port is bound at
 dispatch: class 1 to 3 bind port ``class-1`` of the bank's side. Class 0 takes the port that the side's
 round-robin pointer names, and the pointer then advances by one (0, 1, 2, 0 ...). Each side has its own pointer,
-reset to its first port, and it advances for every accepted class-0 lane of that side in lane order.
+reset to its first port, and it advances for every accepted class-0 lane of that side in lane order. A lane that a
+flush drops in its dispatch cycle was accepted, so it also advances the pointer.
 
 Protocol errors. Let *c* be the credits that rename holds for bank *b* at the start of cycle D, and take the
 lanes that name *b* in lane order. The first lane is accepted when *c* is at least 1. A later lane *k* (the k-th
@@ -251,7 +252,8 @@ When the oldest nomination of a port is refused because its bus cycle is taken, 
 that the same uop needs if it is nominated again two cycles later, and grants it to no younger nomination. A
 latency-4 grant of the previous cycle can already own that bus cycle when the refused uop has latency 1. The port
 then holds the bus cycle of the nomination after, four cycles later. Such a uop is therefore granted no later
-than four cycles after its refusal unless an older nomination of that port takes the cycle.
+than four cycles after its refusal unless an older nomination of that port takes the cycle. A hold is set only
+when the oldest nomination is refused for a taken bus cycle, never when a hold refuses it.
 
 Flush
 ^^^^^
@@ -300,7 +302,9 @@ Offset     Name           Access  Reset  Description
 ``ID`` and ``BANK_EN`` complete with no wait state. ``STATUS`` and ``OCCUPANCY`` are core-domain registers: an
 access inserts wait states while a request and acknowledge handshake crosses to ``clk`` and back. A read returns
 values captured in the core domain after the access began, and a write to ``STATUS`` takes effect in the core
-domain before ``apb_pready`` rises. The handshake takes at most ten ``pclk`` cycles. If the core domain is in
+domain before ``apb_pready`` rises. When an error and its clear reach the core domain in the same cycle, the error
+is kept. A write to ``ID`` completes with no effect and no error. A write to ``OCCUPANCY`` waits for the handshake
+like a read and has no effect and no error. The handshake takes at most ten ``pclk`` cycles. If the core domain is in
 reset, as seen on ``pclk``, when the access starts or while it waits, the access completes with
 ``apb_pslverr`` set, a read returns 0 and a write has no effect.
 

@@ -57,7 +57,7 @@ module iq_merge
   logic [3:0]               eligible;
   logic [3:0]               granted;
 
-  // pairwise age; slot_older[n][m] means n is older than m
+  // pairwise age bits, set when n is older than m
   function automatic logic older(input int n, input int m);
     if (n < m) begin
       return slot_older[n][m];

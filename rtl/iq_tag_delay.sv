@@ -24,7 +24,7 @@ module iq_tag_delay
   output logic [SIDE_BUSES*TAG_W-1:0]   staged_tag
 );
 
-  // delay line per port, slot k drives k cycles after this one
+  // delay line per port, slot k drives k cycles later
   logic [2:0]           line_valid [SIDE_PORTS];
   logic [TAG_W-1:0]     line_tag [SIDE_PORTS][3];
   logic [ROB_W-1:0]     line_rob [SIDE_PORTS][3];
