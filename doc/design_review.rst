@@ -106,6 +106,14 @@ failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interf
      - A destination-valid bit on ``dsp_``, in the entry and in the nomination. When it is clear the uop takes no
        tag slot and broadcasts no tag.
      - ``+test=random``, with uops without a destination whose tag field equals a live tag
+   * - 14
+     - The oldest uop X (latency 1) is refused for a taken bus cycle while a younger latency-4 uop, granted one
+       cycle earlier, already owns the bus cycle of X's retry. The hold comes too late at every retry and X starves.
+       Found by the testbench against the first RTL.
+     - medium
+     - When the retry's bus cycle is already taken, the port holds the bus cycle of the retry after it. The
+       interface bounds the wait at four cycles after the refusal.
+     - ``+test=starve``, all latency pairs, with the four-cycle bound
 
 Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named
 here that fails stays in the bench as a listed miss.
