@@ -194,7 +194,8 @@ Rename holds a credit count per bank. A lane may name bank *b* only when rename 
 one credit. The block keeps an exact copy of these counts. Both start at zero after the core reset, and the block
 then returns ``ENTRIES`` credits for each enabled bank.
 
-A lane presented in cycle D is written into its bank at the end of cycle D+1. The issue port is bound at
+A lane presented in cycle D is written into its bank at the end of cycle D+1, into the half with more free
+entries (the lower half when both have as many), at that half's lowest free entry. The issue port is bound at
 dispatch: class 1 to 3 bind port ``class-1`` of the bank's side. Class 0 takes the port that the side's
 round-robin pointer names, and the pointer then advances by one (0, 1, 2, 0 ...). Each side has its own pointer,
 reset to its first port, and it advances for every accepted class-0 lane of that side in lane order. A lane that a
@@ -253,7 +254,8 @@ that the same uop needs if it is nominated again two cycles later, and grants it
 latency-4 grant of the previous cycle can already own that bus cycle when the refused uop has latency 1. The port
 then holds the bus cycle of the nomination after, four cycles later. Such a uop is therefore granted no later
 than four cycles after its refusal unless an older nomination of that port takes the cycle. A hold is set only
-when the oldest nomination is refused for a taken bus cycle, never when a hold refuses it.
+when the oldest nomination is refused for a taken bus cycle, never when a hold refuses it. Each port holds one
+bus cycle at a time, and a new refusal replaces the previous hold.
 
 Flush
 ^^^^^
@@ -301,7 +303,7 @@ Offset     Name           Access  Reset  Description
 
 ``ID`` and ``BANK_EN`` complete with no wait state. ``STATUS`` and ``OCCUPANCY`` are core-domain registers: an
 access inserts wait states while a request and acknowledge handshake crosses to ``clk`` and back. A read returns
-values captured in the core domain after the access began, and a write to ``STATUS`` takes effect in the core
+values captured in one core cycle after the access began and before ``apb_pready`` rises, and a write to ``STATUS`` takes effect in the core
 domain before ``apb_pready`` rises. When an error and its clear reach the core domain in the same cycle, the error
 is kept. A write to ``ID`` completes with no effect and no error. A write to ``OCCUPANCY`` waits for the handshake
 like a read and has no effect and no error. The handshake takes at most ten ``pclk`` cycles. If the core domain is in

@@ -689,6 +689,263 @@ module bauxite_iq_tb;
     finish_run();
   endtask
 
+  // uop of a select case, alone in its half, listed oldest first
+  typedef struct {
+    int side;
+    int position;
+    int port;
+    int lat;
+    int offset;
+  } merge_item_t;
+
+  // issue cycles by the select and tag slot rules
+  function automatic void merge_expect(merge_item_t items[$], int ready[$], ref int issue[$]);
+    int base = ready[0];
+    bit granted[$];
+    bit busy[SIDE_PORTS][80];
+    bit hold_valid[SIDE_PORTS];
+    int hold_cycle[SIDE_PORTS];
+    int hold_age[SIDE_PORTS];
+    issue.delete();
+    foreach (items[i]) begin
+      if (ready[i] < base) base = ready[i];
+      issue.push_back(-1);
+      granted.push_back(0);
+    end
+    foreach (hold_valid[p]) begin
+      hold_valid[p] = 0;
+      hold_cycle[p] = 0;
+      hold_age[p] = 0;
+      foreach (busy[p][k]) busy[p][k] = 0;
+    end
+    for (int c = 0; c < 70; c++) begin
+      for (int p = 0; p < SIDE_PORTS; p++) begin
+        int oldest = -1;
+        int grant = -1;
+        bit refused = 0;
+        int retry = 0;
+        bit nominated[$];
+
+        // nominations: a half leaves out the entry it nominated in the previous cycle
+        foreach (items[i]) begin
+          int since = c - (ready[i] - base);
+          nominated.push_back(!granted[i] && items[i].port == p && since >= 0 && since % 2 == 0);
+          if (nominated[i] && oldest < 0) oldest = i;
+        end
+        if (oldest < 0) continue;
+
+        // oldest refused for a taken slot holds its retry
+        if (busy[p][c + items[oldest].lat]) begin
+          refused = 1;
+          retry = c + 2 + items[oldest].lat;
+          if (items[oldest].lat == 1 && busy[p][retry]) retry = c + 5;
+        end
+
+        // oldest eligible
+        foreach (items[i]) begin
+          int bus = c + items[i].lat;
+          if (!nominated[i] || grant >= 0) continue;
+          if (busy[p][bus]) continue;
+          if (hold_valid[p] && hold_cycle[p] == bus && hold_age[p] < i) continue;
+          if (refused && retry == bus && oldest < i) continue;
+          grant = i;
+        end
+        if (grant >= 0) begin
+          granted[grant] = 1;
+          issue[grant] = base + c + 4;
+          busy[p][c + items[grant].lat] = 1;
+        end
+        if (refused) begin
+          hold_valid[p] = 1;
+          hold_cycle[p] = retry;
+          hold_age[p] = oldest;
+        end
+      end
+    end
+  endfunction
+
+  function automatic string merge_text(merge_item_t items[$]);
+    string text = "";
+    foreach (items[i]) begin
+      text = {text, $sformatf(" [pos %0d port %0d lat %0d wake %0d]", items[i].position, items[i].port,
+                              items[i].lat, items[i].offset)};
+    end
+    return text;
+  endfunction
+
+  // one select case on each side at once
+  task automatic merge_case(merge_item_t items[$]);
+    rn_load park[2];
+    rn_load wake[$];
+    int wake_side[$];
+    int wake_offset[$];
+    int uses[$];
+    rn_uop uops[$];
+    int filled[BANKS] = '{default: 0};
+    int lowest = 100;
+    int highest = -100;
+    foreach (park[s]) park[s] = rename.new_load(s, 1, cycle);
+
+    // a wakeup load for each side and cycle
+    foreach (items[i]) begin
+      int found = -1;
+      foreach (wake[w]) begin
+        if (wake_side[w] == items[i].side && wake_offset[w] == items[i].offset) found = w;
+      end
+      if (found < 0) begin
+        found = wake.size();
+        wake.push_back(rename.new_load(items[i].side, 1, cycle));
+        wake_side.push_back(items[i].side);
+        wake_offset.push_back(items[i].offset);
+      end
+      uses.push_back(found);
+      if (items[i].offset < lowest) lowest = items[i].offset;
+      if (items[i].offset > highest) highest = items[i].offset;
+    end
+
+    // an empty bank fills its lower half first, so a parked uop puts the next one in the upper half
+    foreach (items[i]) begin
+      int bank = 2 * items[i].side + items[i].position / 2;
+      if (filled[bank] % 2 != items[i].position % 2) begin
+        rn_uop filler = rename.make_uop(bank, 1, 1, 1);
+        filler.src1_load = park[items[i].side];
+        send_one(filler);
+        filled[bank]++;
+      end
+      filled[bank]++;
+    end
+
+    // reorder-buffer indexes from a multiple of 16, so bit 3 orders them
+    while (rename.peek_rob() % 16 != 0) begin
+      rn_load pad = rename.new_load(rename.peek_rob() % 2, 0, cycle);
+      rename.release_load(pad);
+    end
+    foreach (items[i]) begin
+      rn_uop u = rename.make_uop(2 * items[i].side + items[i].position / 2, 1 + items[i].port, items[i].lat, 1);
+      u.src1_load = wake[uses[i]];
+      send_one(u);
+      uops.push_back(u);
+    end
+    wait_cycles(10);
+
+    // wakeup loads in order
+    for (int offset = lowest; offset <= highest; offset++) begin
+      foreach (wake[w]) begin
+        if (wake_offset[w] == offset) rename.release_load(wake[w]);
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(24);
+    drain();
+
+    // each side against the rules
+    for (int side = 0; side < 2; side++) begin
+      merge_item_t own[$];
+      int ready[$];
+      int index[$];
+      int issue[$];
+      foreach (items[i]) begin
+        if (items[i].side != side) continue;
+        own.push_back(items[i]);
+        ready.push_back(wake[uses[i]].presented_cycle + 2);
+        index.push_back(i);
+      end
+      if (own.size() == 0) continue;
+      merge_expect(own, ready, issue);
+      foreach (own[k]) begin
+        rn_uop u = uops[index[k]];
+        if (!u.issued || u.issued_cycle != issue[k]) begin
+          fail($sformatf("side %0d, uops oldest first%s: uop %0d (rob 0x%03h) issued in cycle %0d, expected %0d",
+                         side, merge_text(own), k, u.rob, u.issued ? u.issued_cycle : -1, issue[k]));
+        end
+      end
+    end
+  endtask
+
+  function automatic merge_item_t merge_item(int side, int position, int port, int lat, int offset);
+    merge_item_t item;
+    item.side = side;
+    item.position = position;
+    item.port = port;
+    item.lat = lat;
+    item.offset = offset;
+    return item;
+  endfunction
+
+  // select cases of one side
+  function automatic void merge_cases(int side, ref merge_item_t flat[$], ref int sizes[$]);
+    for (int port = 0; port < SIDE_PORTS; port++) begin
+
+      // age order between every two halves, also with the younger one refused
+      for (int older = 0; older < 4; older++) begin
+        for (int younger = 0; younger < 4; younger++) begin
+          int third = 0;
+          if (older == younger) continue;
+          while (third == older || third == younger) third++;
+          flat.push_back(merge_item(side, older, port, 1, 0));
+          flat.push_back(merge_item(side, younger, port, 1, 0));
+          sizes.push_back(2);
+          flat.push_back(merge_item(side, third, port, 2, -1));
+          flat.push_back(merge_item(side, older, port, 3, 0));
+          flat.push_back(merge_item(side, younger, port, 1, 0));
+          sizes.push_back(3);
+        end
+      end
+
+      // oldest refused for a taken slot, a second uop woken up to two cycles later
+      for (int position = 0; position < 4; position++) begin
+        int other = (position + 1 + port) % 4;
+        int third = 0;
+        while (third == position || third == other) third++;
+        for (int lat = 1; lat <= 3; lat++) begin
+          for (int after = 0; after <= 2; after++) begin
+            for (int second = 1; second <= 4; second++) begin
+              merge_item_t taker = merge_item(side, third, port, lat + 1, -1);
+              merge_item_t oldest = merge_item(side, position, port, lat, 0);
+              merge_item_t next = merge_item(side, other, port, second, after);
+              bit retry_slot = second == lat + 2 - after;
+              if (after == 0 ? second == lat : !retry_slot) continue;
+              flat.push_back(taker);
+              flat.push_back(oldest);
+              flat.push_back(next);
+              sizes.push_back(3);
+              if (after == 0) continue;
+
+              // no slot taken, then the second uop older than the refused one
+              flat.push_back(oldest);
+              flat.push_back(next);
+              sizes.push_back(2);
+              flat.push_back(taker);
+              flat.push_back(next);
+              flat.push_back(oldest);
+              sizes.push_back(3);
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // select and tag slot cases on both sides at once
+  task automatic test_merge_cases();
+    merge_item_t west[$];
+    merge_item_t east[$];
+    int west_sizes[$];
+    int east_sizes[$];
+    int west_at = 0;
+    int east_at = 0;
+    merge_cases(0, west, west_sizes);
+    merge_cases(1, east, east_sizes);
+    foreach (west_sizes[n]) begin
+      merge_item_t both[$];
+      for (int i = 0; i < west_sizes[n]; i++) both.push_back(west[west_at + i]);
+      for (int i = 0; i < east_sizes[n]; i++) both.push_back(east[east_at + i]);
+      west_at += west_sizes[n];
+      east_at += east_sizes[n];
+      merge_case(both);
+    end
+  endtask
+
   // oldest uop against a stream of younger, longer-latency uops bound to one port
   task automatic test_starve();
     int worst = 0;
@@ -726,11 +983,13 @@ module bauxite_iq_tb;
       drain();
     end
     $display("FIGURE starve_max_wait %0d", worst);
+    test_merge_cases();
     finish_run();
   endtask
 
   // flush in every pipeline cycle, tag reuse at F+3, repeated flushes at full rate
   task automatic test_flush();
+    int flush_targets[4] = '{'h0C4, 'h0FC, 'h1EC, 'h054};
     start_run();
 
     // one young uop, flushed k cycles after its dispatch
@@ -824,6 +1083,37 @@ module bauxite_iq_tb;
       flush_now(n % 2 ? b : c);
       flush_now(n % 2 ? c : a);
       wait_cycles(10);
+    end
+
+    // flush points whose bit 4 splits the waiting uops, two of them across the wrap bit
+    foreach (flush_targets[n]) begin
+      rn_load ld;
+      rn_uop flush_point;
+      while (rename.peek_rob() != ROB_W'(flush_targets[n] - 20)) begin
+        rn_load pad = rename.new_load(rename.peek_rob() % 2, 0, cycle);
+        if (pad == null) begin
+          wait_cycles(1);
+          continue;
+        end
+        rename.release_load(pad);
+        if (rename.peek_rob() % 16 == 0) wait_cycles(8);
+      end
+      ld = rename.new_load(0, 1, cycle);
+      for (int i = 0; i < 10; i++) begin
+        rn_group g = new();
+        for (int b = 0; b < BANKS; b++) begin
+          rn_uop u = rename.make_uop(b, $urandom_range(3), $urandom_range(1, 4), 1);
+          u.src1_load = ld;
+          g.items.push_back(u);
+          if (i * BANKS + b == 19) flush_point = u;
+        end
+        send(g);
+      end
+      if (flush_point.rob != ROB_W'(flush_targets[n])) fail("bench: flush point not at its reorder-buffer index");
+      flush_now(flush_point);
+      wait_cycles(2);
+      rename.release_load(ld);
+      drain();
     end
 
     // repeated flushes at full rate
@@ -1029,6 +1319,20 @@ module bauxite_iq_tb;
     rename.release_load(ld);
     wait_cycles(60);
     expect_read(ADDR_STATUS, 0);
+
+    // a clear, then a new error before the next access, with the write on either handshake phase
+    rename.bank_pct = '{0, 0, 0, 0};
+    wait_cycles(20);
+    for (int n = 0; n < 4; n++) begin
+      if (n % 2) apb_read(ADDR_OCCUPANCY, rdata);
+      apb_write(ADDR_STATUS, 3);
+      wait_cycles(4);
+      send(error_group(2, 1, null));
+      wait_cycles(12);
+      expect_read(ADDR_STATUS, 2);
+      apb_write(ADDR_STATUS, 2);
+      expect_read(ADDR_STATUS, 0);
+    end
     finish_run(0);
   endtask
 
@@ -1164,6 +1468,27 @@ module bauxite_iq_tb;
     apb_write(ADDR_BANK_EN, 32'hF);
     wait_cycles(20);
     expect_read(ADDR_OCCUPANCY, 0);
+
+    // core reset while an access waits for the core, then accesses in the same reset and after it
+    for (int n = 0; n < 2; n++) begin
+      bit error;
+      bit abandoned;
+      fork
+        core_reset(RESET_CYCLES * 8, 0);
+        begin
+          apb_access(n, n ? ADDR_STATUS : ADDR_OCCUPANCY, 0, 0, rdata, error, abandoned);
+          if (!error || rdata !== 0) fail($sformatf("access waiting at a core reset completes with pslverr %b, 0x%08h", error, rdata));
+          expect_read(ADDR_ID, ID_WORD);
+          expect_read(ADDR_BANK_EN, 32'hF);
+          apb_access(0, ADDR_OCCUPANCY, 0, 0, rdata, error, abandoned);
+          if (!error) fail("OCCUPANCY read in core reset after an abandoned handshake completes without pslverr");
+        end
+      join
+      while (core_reset_view($realtime) != 0) wait_cycles(1);
+      expect_read(ADDR_STATUS, 0);
+      expect_read(ADDR_OCCUPANCY, 0);
+      wait_cycles(20);
+    end
 
     // apb reset with the bench requesting a transfer throughout
     fork
