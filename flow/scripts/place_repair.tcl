@@ -6,6 +6,10 @@ repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# repair buffers join the supplies
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

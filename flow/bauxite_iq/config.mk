@@ -1,0 +1,63 @@
+export DESIGN_NAME = bauxite_iq
+export DESIGN_NICKNAME = bauxite_iq
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_BUILD ?= $(PROJECT_ROOT)/build/bauxite_iq
+export BANK_VIEWS ?= $(TOP_BUILD)/bank
+TOP_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# sources, package first; the bank is a hardened macro here, known by its Liberty view
+TOP_RTL = iq_pkg bauxite_iq iq_reset_sync iq_sync iq_clock_gate iq_dispatch iq_credit iq_merge iq_tag_delay iq_issue \
+          iq_apb
+export TOP_VERILOG ?= $(foreach name,$(TOP_RTL),$(PROJECT_ROOT)/rtl/$(name).sv)
+export VERILOG_FILES = $(TOP_VERILOG)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bauxite_iq.sdc
+export TOP_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = iq_bank
+
+# synthesis at the slow corner, adders left to abc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# bank views, one per corner
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/iq_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/iq_bank_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/iq_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/iq_bank_fast.lib
+
+# floorplan: bank widths come from the bank view, the rest is set here
+export TOP_OUTER_CHANNEL = 8
+export TOP_INNER_CHANNEL = 12
+export TOP_SPINE_WIDTH = 32
+export TOP_DIE_FILE = $(TOP_BUILD)/die.mk
+-include $(TOP_DIE_FILE)
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 0
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(TOP_SCRIPTS)/top_taps.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_fastroute.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
+
+# clock tree and routing, prepared but not yet run
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl

@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner with 5% derates and
+30 ps setup uncertainty. Placement runs have ideal clocks, so hold is not judged there.
+
+===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================
+Run              Level       Stage reached    WNS (ps)   TNS (ps)   Hold  Overflow    DRC  Cell area (um2)
+===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================
+bank-place-1     iq_bank     placement        -30        -761       n/a   0 (trial)   n/a  1988 at the floorplan
+top-place-1      bauxite_iq  placement        see record see record n/a   not run     n/a  see record
+function-1       both        bench, mutants   n/a        n/a        n/a   n/a         n/a  n/a
+check-floorplan  iq_bank     own check        n/a        n/a        n/a   n/a         n/a  n/a
+===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================
