@@ -8,7 +8,7 @@ Each run that decided something has a record beside this table. Timing is at the
 Run              Level       Stage reached    WNS (ps)   TNS (ps)   Hold  Overflow    DRC  Cell area (um2)
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================
 bank-place-1     iq_bank     placement        -30        -761       n/a   0 (trial)   n/a  1988 at the floorplan
-top-place-1      bauxite_iq  placement        see record see record n/a   not run     n/a  see record
+top-place-1      bauxite_iq  placement        +42        0          n/a   5244 (M6)   n/a  spine 62% of its rows
 function-1       both        bench, mutants   n/a        n/a        n/a   n/a         n/a  n/a
 check-floorplan  iq_bank     own check        n/a        n/a        n/a   n/a         n/a  n/a
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

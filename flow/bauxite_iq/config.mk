@@ -42,6 +42,8 @@ export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 0
+# the stock macro placer runs after top_floorplan.tcl, finds every bank fixed and stops; with its default halo it
+# rejects banks that stand on the die edge first
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(TOP_SCRIPTS)/top_taps.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
@@ -54,7 +56,6 @@ export FASTROUTE_TCL = $(TOP_SCRIPTS)/top_fastroute.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
-export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 
 # clock tree and routing, prepared but not yet run
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,14 +18,14 @@ routing, GDS and the whole sign-off run are still to come. Open items stand in `
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | bank placed WNS -30 ps, TNS -761 ps (ideal clocks) | runs/bank-place-1 |
-| Core clock, top | 1.176 ns | see runs/top-place-1 | runs/top-place-1 |
+| Core clock, top | 1.176 ns | placed WNS +42 ps (ideal clocks, spine not yet scan-swapped), 42 slew misses | runs/top-place-1 |
 | Sustained issue rate | at least 3.96 a cycle | 4.0025 | function-1, `+test=workload` |
 | Peak issue | 6 a cycle | 6 | function-1, `+test=peak` |
 | Bank utilization | 52% | 52.00% at the floorplan, 54.1% placed | runs/bank-place-1 |
 | Bank outline | from 52% at RTL freeze | 68.256 x 69.120 um (trial) | runs/bank_outline.txt |
 | Bank cells | about 21,000 (estimate) | 12,581 at `ENTRIES` = 32, the largest accepted | runs/bank-place-1 |
 | SLVT share | at most 28% of cells | bank 26.4% placed | runs/bank-place-1 |
-| Channels between partitions | at most 12 um | see runs/top-place-1 | runs/top-place-1 |
+| Channels between partitions | at most 12 um | outer 8.0 um; inner channels merged into a 56.1 um spine span | runs/top-place-1 |
 | Insertion delay, flat skew, bank latency agreement | 595 ps, 100 ps, 15 ps | not measured: no clock tree yet | |
 | Hold, hold-buffer area | met at SS and FF, under 10% | not measured: no clock tree yet | |
 | Static IR drop | 1% bank, 2% top | not measured: no routed grid yet | |
