@@ -172,9 +172,8 @@ ENTRIES and size
 
 ``ENTRIES`` is 32 as planned. Any even value from 24 to 32 is accepted, with the macros kept at 32 words and the
 issue rate unchanged, since the rate is set by dispatch, nomination and the issue ports rather than by the number of
-entries. The value is chosen from the first synthesis of the bank at 32 entries. It stays at 32 unless the bank's
-cell count or its outline at 52% utilization (section Bank outline below) does not fit the strip. The synthesized
-count and the chosen value are recorded in runs/.
+entries. The first synthesis of the bank at 32 entries gave 12,581 cells (run bank-place-1), well under the estimate of
+21,000, so ``ENTRIES`` stays at 32, the largest accepted value and the one nearest the planned size.
 
 Clocking
 --------
@@ -310,30 +309,32 @@ Derived sizes and margins
 Bank outline
 ^^^^^^^^^^^^
 
-Utilization is the standard-cell area of the synthesized bank, macros excluded, divided by the core area less the
-macro column and its keep-out. The height is set by the macro column, 4 x 16.8 = 67.2 um, with 2 um keep-out at
-its ends, rounded up to 267 rows of 0.27 um. The macro column and its 2 um keep-out from the rows take a band
-6.08 + 2.0 = 8.08 um wide over the full height. At 52% the width is
+Utilization is the area of the standard cells, tap cells and macros over the core area, read from the bank's
+database after tap insertion. The outline is the smallest square-ish core on the row and track grid that gives
+52%. Its height is set by the macro column, 4 x 16.8 = 67.2 um, starting on an M4 track and with one row of margin
+north and south, 68.580 um of core in a die of 69.120 um (a multiple of 2.16 um, which is both 8 rows of 0.27 um and
+45 M4 tracks). The core width follows as ``W = (A + T + M) / (0.52 x 68.580)``, and the die adds four sites of
+margin on each side, as a multiple of 0.432 um (eight sites and nine M5 tracks). ``A`` is the standard-cell area
+with scan flops, ``T`` the tap and end-cap area and ``M`` the macro area. The figures are from run bank-place-1.
 
-``W = A / (0.52 x 72.09) + 8.08``, rounded up to a multiple of 0.432 um,
+=======================================  ===================  ==========================================
+Quantity                                 Value                Source
+=======================================  ===================  ==========================================
+Cell count at 32 entries                 12,581               synthesis, bank-place-1
+Standard-cell area ``A``, scan flops     1,987.9 um²          floorplan database, bank-place-1
+Tap and end-cap area ``T``               22.3 um²             floorplan database, bank-place-1
+Macro area ``M``, four macros            408.6 um²            6.08 x 16.8 x 4
+Core area at 52%                         4,651.5 um²          (A + T + M) / 0.52
+Core, width x height                     67.824 x 68.580 um   bank-place-1
+Die, width x height                      68.256 x 69.120 um   bank-place-1
+Spine cell count                         15,493               synthesis, top-place-1
+Spine standard-cell area                 2,149.6 um²          synthesis, top-place-1
+=======================================  ===================  ==========================================
 
-where ``A`` is the bank's standard-cell area in um². The planned width of 72.144 um holds
-0.52 x 72.09 x (72.144 - 8.08) = 2,402 um² of cells.
-
-=======================================  ==================  ==========================================
-Quantity                                 Value               Source
-=======================================  ==================  ==========================================
-Height ``H``                             72.09 um            267 rows, macro column
-Macro area, four macros                  408.6 um²           6.08 x 16.8 x 4
-Macro band with keep-out                 582.5 um²           8.08 x 72.09
-Standard-cell area ``A`` at 32 entries   see runs/           first synthesis of ``iq_bank``
-Cell count at 32 entries                 see runs/           first synthesis of ``iq_bank``
-Width ``W``                              see runs/           formula above
-Spine standard-cell area ``As``          see runs/           first synthesis of ``bauxite_iq``
-Spine width ``Ws``                       see runs/           ``As / (0.52 x 72.09)``, multiple of 0.432
-=======================================  ==================  ==========================================
-
-The spine is sized like a bank, at 52% of its own area. Its planned width of 32.4 um holds 1,215 um² of cells.
+The bank at 32 entries has 12,581 cells, well under the estimate of 21,000. ``ENTRIES`` is already at its largest
+accepted value, so it stays at 32: the bank comes nearest the planned size there, and nothing is added to reach
+it. The spine's 2,149.6 um² at 52% of a 69.39 um core needs 59.6 um of width, more than the planned 32 um, so the
+spine takes the two inner channels as part of its span (56.1 um in top-place-1) and fills its rows to 62%.
 
 Channel widths
 ^^^^^^^^^^^^^^
@@ -341,14 +342,15 @@ Channel widths
 An outer channel holds one BUFx2 repeater (0.073 um²) for each of the outer bank's 510 signal nets, 37.2 um², a tap
 cell at each end of its 267 rows, 15.6 um², and four clock buffers, 0.4 um². With 25% added for upsizing and hold
 buffers this is 66.4 um², which at 50% density over the 72.09 um height needs a band 1.84 um wide. A 1.08 um
-keep-out from each bank edge leaves room to reach the bank pins, so the channel is 1.84 + 2 x 1.08 = 4.0 um, rounded
-up to 4.32 um.
+keep-out from each bank edge leaves room to reach the bank pins, so the channel needs 1.84 + 2 x 1.08 = 4.0 um.
+The layout uses 8.0 um (run top-place-1), which leaves room for the outer bank's clock buffers and for the
+repeaters of the dispatch payload nets, whose slew misses at placement show that they need more than one buffer.
 
 An inner channel is set by the span of the top pins. The south edge has 870 pins and the three pin layers give
 32.12 slots a micron (section Pin counts), so keeping the slots at most half used needs a span of
 870 / (0.5 x 32.12) = 54.2 um. With a spine of 32.4 um each inner channel needs (54.2 - 32.4) / 2 = 10.9 um, and is
-made 12 um, the limit. Should the spine come out wider than 54.2 um, the inner channels shrink to the width of an
-outer channel.
+made 12 um, the limit. In run top-place-1 the spine's logic needed 59.6 um at 52%, so it fills its own 32 um and
+both inner channels, 56.1 um in all, to 62%.
 
 Pin counts
 ^^^^^^^^^^
