@@ -9,6 +9,7 @@ Run              Level       Stage reached    WNS (ps)   TNS (ps)   Hold  Overfl
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================
 bank-place-1     iq_bank     placement        -30        -761       n/a   0 (trial)   n/a  1988 at the floorplan
 top-place-1      bauxite_iq  placement        +42        0          n/a   5244 (M6)   n/a  spine 62% of its rows
+top-place-2      bauxite_iq  placement, scan  -8         -166       n/a   not run     n/a  spine 62% of its rows
 function-1       both        bench, mutants   n/a        n/a        n/a   n/a         n/a  n/a
 check-floorplan  iq_bank     own check        n/a        n/a        n/a   n/a         n/a  n/a
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

@@ -1,5 +1,5 @@
-top-place-1: first placement of the strip
-=========================================
+top-place-1 and top-place-2: placement of the strip
+===================================================
 
 The spine RTL was synthesized with ``iq_bank`` as a hardened macro (15,497 cells including the four banks) and
 placed on the strip with ``make top-place`` (six threads). The bank views came from the placed bank of
@@ -29,11 +29,35 @@ Still open after this run:
 
 * 42 slew misses at SS, up to 40 ps over the 320 ps limit, 39 of them on dispatch payload nets to the outer east
   bank, whose ``wr_payload`` pins load 10.1 to 10.8 fF each. ``repair_design`` does not buffer them.
-* The spine's flops are not yet scan flops and its 12 chains are not stitched: the bank's scan scripts stop on the
-  four asynchronous-reset flops of the reset synchronizers and number chains from 0.
 * A global route of 10 iterations left 5,244 overflow, all on M6 over the inner banks. The router halves M6
   capacity above a macro's M5 obstruction, so the figure overstates the real 47% use; detailed routing is the test.
 * The via cut pitches of the M8/M9 grid have not been through DRC.
 
 ``signoff run signoff/bauxite_iq.toml --early`` on the placed database passed lock, placement (taps), constrained,
 exceptions and sdc.
+
+top-place-2: the spine with scan
+--------------------------------
+
+The scan scripts were made to serve both levels: flops with an asynchronous reset (the four of the reset
+synchronizers) stay off the chains, chains can be numbered from an offset, the flops of a second clock take the
+last chain alone, and no chain ends on a synchronizer's first stage. The top swaps 2,527 flops and stitches them
+after the main global placement, since all its pins are placed by then::
+
+    scan_swap: 2527 flops swapped to scan flops, 4 asynchronous-reset flops left off the chains
+    scan_stitch: chain 32, 225 flops
+    ...
+    scan_stitch: chain 42, 226 flops
+    scan_stitch: chain 43, 48 flops
+
+Chain 43 holds the APB clock's flops. The bank rebuilt with the changed scripts gave the same database figures as
+bank-place-1 (WNS -29.97 ps, TNS -760.62 ps) and passed the floorplan and scan check. Placed timing of the top at
+the slow corner, ideal clocks::
+
+    tns max -166.49
+    wns max -8.44
+    worst slack min 4.45
+
+The worst paths start at ``scan_en``, which the flow leaves free so that shift paths get hold repair; in the
+sign-off modes it is held by case analysis, so these paths are not functional ones. The slew misses to the outer
+east bank remain. The spine's chains are not yet traced by a check of the project's own at this level.

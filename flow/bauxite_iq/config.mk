@@ -59,6 +59,14 @@ export TNS_END_PERCENT = 100
 
 # clock tree and routing, prepared but not yet run
 export SKIP_CTS_REPAIR_TIMING = 1
+# scan: the spine's flops, 12 chains after the banks' 32, the APB clock's flops on a chain of their own;
+# all pins are placed by then, so the chains are stitched after the main global placement
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 12
+export SCAN_FIRST_CHAIN = 32
+export SCAN_OWN_CLOCK = pclk
+
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl

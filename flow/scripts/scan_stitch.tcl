@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
-set chains $::env(BANK_CHAINS)
+set chains $::env(SCAN_CHAINS)
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
 
 # the stock step skips a placement once every pin is placed; the chains need one
 set flops {}
@@ -76,16 +80,44 @@ foreach inst $flops {
 }
 set placed [lsort -integer -index 2 $placed]
 
+# flops of a second clock (the APB clock at the top) take the last chain alone, so no chain changes clock
+set own_clock {}
+if {[info exists ::env(SCAN_OWN_CLOCK)]} {
+  set own_clock $::env(SCAN_OWN_CLOCK)
+}
+set bands {}
+set others {}
+set own {}
+foreach entry $placed {
+  set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+  if {$own_clock ne "" && [lsearch -exact [lmap bterm [$clock_net getBTerms] {$bterm getName}] $own_clock] >= 0} {
+    lappend own $entry
+  } else {
+    lappend others $entry
+  }
+}
+set shared_chains [expr {[llength $own] ? $chains - 1 : $chains}]
+set total [llength $others]
+for {set chain 0} {$chain < $shared_chains} {incr chain} {
+  lappend bands [lrange $others [expr {$chain * $total / $shared_chains}] [expr {($chain + 1) * $total / $shared_chains - 1}]]
+}
+if {[llength $own]} {
+  lappend bands $own
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set total [llength $placed]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $total / $chains}]
-  set last [expr {($chain + 1) * $total / $chains - 1}]
-  set band [lrange $placed $first $last]
+for {set index 0} {$index < $chains} {incr index} {
+  set chain [expr {$first_chain + $index}]
+  set band [lindex $bands $index]
   set middle [expr {[llength $band] / 2}]
   set westward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
   set eastward [lsort -integer -index 1 [lrange $band $middle end]]
   set order [lmap entry [concat $westward $eastward] {lindex $entry 0}]
+
+  # a chain must not end on a synchronizer's first stage
+  while {[string match {*.stage$*} [[lindex $order end] getName]]} {
+    set order [concat [list [lindex $order end]] [lrange $order 0 end-1]]
+  }
 
   set net [port_net "scan_in\[$chain\]"]
   foreach inst $order {

@@ -4,11 +4,17 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # The flow's scan_replace crashes on this platform and swapMaster needs equal pins, so each DFFHQN flop is
 # replaced by the SDFH of the same drive and threshold voltage. SI stays open until the chains are stitched.
-# No scan flop has an asynchronous reset, so any flop without a twin stops the run.
+# No scan flop has an asynchronous reset, so the reset synchronizers' flops stay off the chains; any other flop
+# without a twin stops the run.
 set swapped 0
 set kept {}
+set asynchronous 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match DFFASRH* $master_name]} {
+    incr asynchronous
+    continue
+  }
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
     if {[string match DFF* $master_name]} {
       lappend kept "[$inst getName] ($master_name)"
@@ -37,7 +43,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_swap: $swapped flops swapped to scan flops"
+puts "scan_swap: $swapped flops swapped to scan flops, $asynchronous asynchronous-reset flops left off the chains"
 if {[llength $kept]} {
   error "scan_swap: flops without a scan twin: [join $kept {, }]"
 }

@@ -18,7 +18,7 @@ routing, GDS and the whole sign-off run are still to come. Open items stand in `
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | bank placed WNS -30 ps, TNS -761 ps (ideal clocks) | runs/bank-place-1 |
-| Core clock, top | 1.176 ns | placed WNS +42 ps (ideal clocks, spine not yet scan-swapped), 42 slew misses | runs/top-place-1 |
+| Core clock, top | 1.176 ns | placed WNS -8 ps, TNS -166 ps with scan (ideal clocks), slew misses open | runs/top-place-1 (top-place-2) |
 | Sustained issue rate | at least 3.96 a cycle | 4.0025 | function-1, `+test=workload` |
 | Peak issue | 6 a cycle | 6 | function-1, `+test=peak` |
 | Bank utilization | 52% | 52.00% at the floorplan, 54.1% placed | runs/bank-place-1 |
