@@ -68,11 +68,20 @@ own:
 	openroad -exit -no_init -no_splash scripts/layout_metrics.tcl || status=1; \
 	exit $$status
 
-# both levels from a clean checkout to GDS, then sign-off and the own checks
-signoff: views
+# both levels from a clean checkout to GDS, then sign-off and the own checks; the bank's sign-off runs while the top
+# is built (SIGNOFF_ARGS = --release --record for a release)
+SIGNOFF_ARGS ?=
+signoff:
+	$(MAKE) bank-final
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/iq_bank.toml --out $(BUILD)/signoff/iq_bank || status=1; \
-	$(SIGNOFF) run signoff/bauxite_iq.toml --out $(BUILD)/signoff/bauxite_iq || status=1; \
+	( $(SIGNOFF) run signoff/iq_bank.toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/iq_bank \
+	    > $(BUILD)/signoff/iq_bank.log 2>&1; echo $$? > $(BUILD)/signoff/iq_bank.status ) & \
+	$(MAKE) views || { status=1; echo "signoff: the views were not built" >&2; }; \
+	wait; \
+	tail -n 40 $(BUILD)/signoff/iq_bank.log; \
+	[ "$$(cat $(BUILD)/signoff/iq_bank.status)" = 0 ] || status=1; \
+	$(SIGNOFF) run signoff/bauxite_iq.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bauxite_iq || status=1; \
 	$(MAKE) own || status=1; \
 	exit $$status
 

@@ -36,8 +36,10 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 
 # port budgets, the period less the bank share
-set wakeup_inputs [get_ports {tag_near_* gnt_valid*}]
-set dispatch_inputs [get_ports {wr_valid wr_port* wr_lat* wr_rob* wr_dst* wr_src*}]
+set compare_inputs [get_ports {tag_near_tag* wr_src* wr_valid}]
+set near_valid_inputs [get_ports tag_near_valid*]
+set wakeup_inputs [get_ports gnt_valid*]
+set dispatch_inputs [get_ports {wr_port* wr_lat* wr_rob* wr_dst*}]
 set payload_inputs [get_ports wr_payload*]
 set spine_inputs [get_ports {tag_far_* fl_* rst_n en}]
 set nomination_outputs [get_ports nom_*]
@@ -46,13 +48,17 @@ set count_outputs [get_ports {fr_count* occ_count*}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 if {$mode eq "func"} {
+  # The near tags and the dispatch sources meet in the ready bits' compares, and the spine delivers them well inside
+  # an even split of the wakeup cycle, so the bank takes the larger share of these pins.
+  set compare_delay [expr {$clk_period - 400}]
+  set near_valid_delay [expr {$clk_period - 380}]
   set wakeup_delay [expr {$clk_period - 350}]
   set dispatch_delay [expr {$clk_period - 350}]
 
   # The payload leaves the dispatch register through the lane steering alone, and the macros need 50 ps of setup and
   # 50 ps of hold, so it gets a wider bank share than the rest of the write.
   set payload_delay 600
-  set nomination_delay [expr {$clk_period - 480}]
+  set nomination_delay [expr {$clk_period - 500}]
   set read_delay [expr {$clk_period - 450}]
   set count_delay [expr {$clk_period - 300}]
 
@@ -60,6 +66,8 @@ if {$mode eq "func"} {
   # with channel repeaters; 300 ps covers the clock-to-output, that run and the pin, and leaves the rest to the bank
   set spine_delay 300
 } else {
+  set compare_delay [expr {$clk_period / 2}]
+  set near_valid_delay [expr {$clk_period / 2}]
   set wakeup_delay [expr {$clk_period / 2}]
   set dispatch_delay [expr {$clk_period / 2}]
   set payload_delay [expr {$clk_period / 2}]
@@ -68,6 +76,10 @@ if {$mode eq "func"} {
   set count_delay [expr {$clk_period / 2}]
   set spine_delay [expr {$clk_period / 2}]
 }
+set_input_delay -max $compare_delay {*}$core_arrival $compare_inputs
+set_input_delay -min 0 {*}$core_arrival $compare_inputs
+set_input_delay -max $near_valid_delay {*}$core_arrival $near_valid_inputs
+set_input_delay -min 0 {*}$core_arrival $near_valid_inputs
 set_input_delay -max $wakeup_delay {*}$core_arrival $wakeup_inputs
 set_input_delay -min 0 {*}$core_arrival $wakeup_inputs
 set_input_delay -max $dispatch_delay {*}$core_arrival $dispatch_inputs

@@ -35,7 +35,17 @@ modes = ["func"]
 input_ns = [0.0, 0.600]
 
 [[timing.port]]
-name = ["tag_near_*", "gnt_valid*", "wr_*"]
+name = ["tag_near_tag*", "wr_src*", "wr_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.776]
+
+[[timing.port]]
+name = ["tag_near_valid*"]
+modes = ["func"]
+input_ns = [0.0, 0.796]
+
+[[timing.port]]
+name = ["gnt_valid*", "wr_port*", "wr_lat*", "wr_rob*", "wr_dst*"]
 modes = ["func"]
 input_ns = [0.0, 0.826]
 
@@ -47,7 +57,7 @@ input_ns = [0.0, 0.300]
 [[timing.port]]
 name = ["nom_*"]
 modes = ["func"]
-output_ns = [0.0, 0.696]
+output_ns = [0.0, 0.676]
 
 [[timing.port]]
 name = ["rd_*"]

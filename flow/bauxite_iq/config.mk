@@ -75,7 +75,17 @@ export SCAN_CHAINS = 12
 export SCAN_FIRST_CHAIN = 32
 export SCAN_OWN_CLOCK = pclk
 export SCAN_ORDER = clock
+# the chains are stitched after the flow's port buffering, so the stitcher buffers each scan_out itself
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Flat timing counts the top's port budgets from the mean clock over the banks' registers too, which comes up to
+# 17 ps later than the spine's own (own-checks-2), so the top repairs setup to 10 ps
+export SETUP_SLACK_MARGIN = 10
+# Routed wires came out longer than global route's estimate where they cross the banks (top-route-2: 18 pins up to
+# 425 ps of slew against 320 at SS after routing, and one at 23.4 fF against 23.04), so every repair_design of the
+# flow aims below the limits by these margins, in percent
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl

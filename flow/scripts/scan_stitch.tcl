@@ -67,6 +67,36 @@ proc drive_port {name net} {
   $bterm connect $net
 }
 
+# Where the chains are stitched after the flow's port buffering (the top), each scan_out gets a buffer of its own
+# beside its pin, kept out of later repairs, so that no chain's last flop drives a port straight.
+set port_buffer ""
+if {[info exists ::env(SCAN_PORT_BUFFER)]} {
+  set port_buffer $::env(SCAN_PORT_BUFFER)
+}
+proc buffer_port {name cell chain} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no cell $cell for the port buffers"
+  }
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set output [odb::dbNet_create $block "scan_out_buffer_net_$chain"]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+  # at the pin, pulled inside the core; detailed placement legalizes it
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -165,6 +195,9 @@ for {set index 0} {$index < $chains} {incr index} {
     set net [output_net $inst QN]
   }
   drive_port "scan_out\[$chain\]" $net
+  if {$port_buffer ne ""} {
+    buffer_port "scan_out\[$chain\]" $port_buffer $chain
+  }
 
   puts "scan_stitch: chain $chain, [llength $order] flops"
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
