@@ -44,27 +44,42 @@ ci:
 	$(MAKE) top-synth BANK_ODB=$(abspath $(BANK_PLACED))/3_place.odb BANK_SPEF=
 	$(SIGNOFF) run signoff/bauxite_iq.toml --early $(TOP_SYNTH) --out $(CI_OUT)/bauxite_iq.early
 
-# hand-off views of both levels
+# hand-off views of both levels, with the constraints of each mode resolved on the routed design; ASAP7 has one
+# extraction rule set, so one SPEF serves the slow and the fast corner
 BANK_FINAL := $(BUILD)/iq_bank/orfs/results/asap7/iq_bank/base
 TOP_FINAL := $(BUILD)/bauxite_iq/results/asap7/bauxite_iq/base
 HANDOFF := $(BUILD)/handoff
+RUN_NAME ?= local
+MODE_SDC = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash -threads 4 flow/scripts/write_mode_sdc.tcl
 
 views: bank-final bank-abstract top-final
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/iq_bank $(HANDOFF)/bauxite_iq
-	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	for file in 6_final.gds 6_final.v 6_final.spef; do \
 	  cp $(BANK_FINAL)/$$file $(HANDOFF)/iq_bank/iq_bank$${file#6_final}; \
 	  cp $(TOP_FINAL)/$$file $(HANDOFF)/bauxite_iq/bauxite_iq$${file#6_final}; \
 	done
+	for mode in func shift; do \
+	  MODE_SDC_MODE=$$mode MODE_SDC_SDC=constraints/iq_bank.sdc MODE_SDC_ODB=$(BANK_FINAL)/6_final.odb \
+	    MODE_SDC_SPEF=$(BANK_FINAL)/6_final.spef MODE_SDC_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
+	    MODE_SDC_OUT=$(HANDOFF)/iq_bank/iq_bank_$$mode.sdc $(MODE_SDC) > $(BUILD)/handoff_iq_bank_$$mode.sdc.log || exit 1; \
+	  MODE_SDC_MODE=$$mode MODE_SDC_SDC=constraints/bauxite_iq.sdc MODE_SDC_ODB=$(TOP_FINAL)/6_final.odb \
+	    MODE_SDC_SPEF=$(TOP_FINAL)/6_final.spef MODE_SDC_LIBS=$(BANK_VIEWS)/iq_bank_slow.lib \
+	    MODE_SDC_OUT=$(HANDOFF)/bauxite_iq/bauxite_iq_$$mode.sdc $(MODE_SDC) > $(BUILD)/handoff_bauxite_iq_$$mode.sdc.log || exit 1; \
+	done
 	cp $(BANK_VIEWS)/iq_bank.lef $(BANK_VIEWS)/iq_bank_slow.lib $(BANK_VIEWS)/iq_bank_typ.lib $(BANK_VIEWS)/iq_bank_fast.lib \
 	  $(BANK_VIEWS)/iq_bank_*_latency.txt $(HANDOFF)/iq_bank/
+	scripts/handoff_manifest.sh $(HANDOFF) $(RUN_NAME)
 
 # the project's own checks on the final layouts; each runs, and any miss fails the target at the end
 own:
+	mkdir -p $(BUILD)/own
 	status=0; \
 	scripts/scan_shift.sh iq_bank $(BANK_FINAL)/6_final.v || status=1; \
 	scripts/scan_shift.sh bauxite_iq $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v || status=1; \
 	scripts/xcheck.sh $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v || status=1; \
 	scripts/flat_timing.sh || status=1; \
+	sta -no_init -no_splash -threads 4 -exit scripts/boundary_budgets.tcl > $(BUILD)/own/budgets.log 2>&1 || status=1; \
 	openroad -exit -no_init -no_splash scripts/layout_metrics.tcl || status=1; \
 	exit $$status
 

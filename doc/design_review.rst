@@ -126,8 +126,11 @@ failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interf
        dispatch-write bypass, whose hit of the near tags fans out to all 32 entries after an OR3x2 and a BUFx12f.
        Keeping the two halves of the bypass apart as well lost 5 ps at the clock tree, and a compare for each entry
        (a trial of bank-route-1) costs 4.1% of area. Flat timing of the strip closes this path with 22.1 ps to spare
-       (own-checks-2), because the spine delivers the near tags 47 ps inside their budget, but the wakeup write
-       pins (``wr_``) arrive within 6 ps of theirs, so the budgets cannot simply be moved.
+       (own-checks-2), because the spine delivers the near tags 65 ps and the dispatch sources 91 ps inside their
+       budgets. The pins that meet in the compares (``tag_near_``, ``wr_src``, ``wr_valid``) and ``nom_`` now have
+       budgets of their own, a 400 ps bank share for the tags and sources, 380 ps for the tags' valid bits and 500 ps
+       for ``nom_``, with each row's sum unchanged. The rest of the dispatch write arrives within 6 ps of its budget
+       and keeps the even split.
      - flat timing at the slow corner in runs/
 
 Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named

@@ -509,10 +509,12 @@ is timed with a 5% derate, or 10% for the macro.
 ======================================  =====  =====  =====  ========  =====  ==========
 Path (cycle)                            Spine  Bank   Sum    Derated   Left   After skew
 ======================================  =====  =====  =====  ========  =====  ==========
-Wakeup (S+1)                            520    350    870    913.5     192.5  92.5
-Nomination (S)                          320    480    800    840.0     266.0  166.0
+Wakeup, near tags (S+1)                 470    400    870    913.5     192.5  92.5
+Wakeup, near-tag valid (S+1)            490    380    870    913.5     192.5  92.5
+Nomination (S)                          300    500    800    840.0     266.0  166.0
 Payload (S+3), macro 218 ps nominal     350    450    800    850.9     255.1  155.1
-Dispatch write (D+1)                    450    350    800    840.0     266.0  166.0
+Dispatch sources and valid (D+1)        400    400    800    840.0     266.0  166.0
+Dispatch write, the rest (D+1)          450    350    800    840.0     266.0  166.0
 Dispatch payload (D+1)                  300    576    876    919.8     186.2  86.2
 Registered in the spine                 300    500    800    840.0     266.0  166.0
 Registered in the bank                  500    300    800    840.0     266.0  166.0
@@ -527,6 +529,16 @@ payload leaves the dispatch register through the lane steering alone. Its wider 
 hold buffers in front of the macros, which need 50 ps of setup and 50 ps of hold at every corner (bank-cts-1). The last column
 also takes off the full 100 ps flat skew, should it fall against the path, and the wakeup row then keeps 92 ps.
 
+The wakeup and dispatch rows were first split evenly at 350 ps for the bank. The routed strip showed that split to
+be wrong for the pins that meet in the ready bits' compares. Timed flat at SS (own-checks-2), the spine delivers the
+near tags 65 ps inside 826 ps, their valid bits 47 ps inside, and the dispatch sources and valid 91 ps inside, while
+the bank alone missed its 350 ps share by 35 ps on the dispatch-write bypass and by 32 ps on the near-tag compare,
+and the nomination outputs by 5 ps. Those pins therefore have shares of their own (400, 380 and 400 ps, and 500 ps
+for ``nom_``), and each row's sum is unchanged. On the routed bank of bank-route-2 the new budgets give 18.2 ps of
+slack on the near tags, 22.6 ps on the dispatch sources, 24.7 ps on the valid bits and 11.9 ps on ``nom_``, and the
+spine keeps at least 15 ps of each new share on the same strip. The rest of the dispatch write (``wr_port``, ``wr_lat``,
+``wr_rob``, ``wr_dst``) arrives within 6 ps of 826 ps, so it keeps the even split.
+
 The bank's port delays follow from its share. Input delay is 1176 ps less the bank share, and output delay is 1176
 ps less the bank share, both relative to the clock at the bank's registers. To count from that point, the bank's
 constraints give the virtual clock of its ports a latency equal to the bank's insertion delay. Minimum delays are 0
@@ -535,12 +547,15 @@ ps. Hold across the boundary is closed in the flat run.
 =========================================  ====  =====  ======================  ==========  ===========
 Bank ports                                 Dir   Pins   Path                    Bank share  Port delay
 =========================================  ====  =====  ======================  ==========  ===========
-``wr_`` except ``wr_payload``              in    41     dispatch write          350         826 input
+``wr_src``, ``wr_valid``                   in    19     dispatch sources        400         776 input
+``wr_port``, ``wr_lat``, ``wr_rob``,       in    22     dispatch write          350         826 input
+``wr_dst``
 ``wr_payload``                             in    92     dispatch payload        576         600 input
 ``gnt_valid``                              in    2      wakeup                  350         826 input
-``tag_near_``                              in    36     wakeup                  350         826 input
+``tag_near_`` tags                         in    32     wakeup                  400         776 input
+``tag_near_`` valid bits                   in    4      wakeup                  380         796 input
 ``tag_far_``, ``fl_``, ``en``, ``rst_n``   in    48     registered in spine     876         300 input
-``nom_``                                   out   46     nomination              480         696 output
+``nom_``                                   out   46     nomination              500         676 output
 ``rd_``                                    out   216    payload                 450         726 output
 ``fr_count``, ``occ_count``                out   12     registered in bank      300         876 output
 ``scan_in``, ``scan_out``                  both  16     half the period         n/a         50%

@@ -39,10 +39,11 @@ set macro_clock_pins {rclk wclk}
 set top_spef [setting FLAT_TOP_SPEF $top_results/6_final.spef]
 set bank_spefs [setting FLAT_BANK_SPEFS [join [lmap bank $bank_names {string cat $bank = $bank_results/6_final.spef}]]]
 
-# the specification's limits, in ps
+# the specification's limits, in ps and for the hold buffers in percent of the cell area
 set insertion_limit 595
 set skew_limit 100
 set agreement_limit 15
+set hold_share_limit 10
 
 file mkdir $out
 set report $out/${corner}_$mode.rpt
@@ -420,8 +421,8 @@ set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 line ""
 line "slack (ps)"
-line "  paths                 setup worst   setup tns   hold worst    hold tns    result"
-line [format "  %-20s %12.1f %11.1f %12.1f %11.1f    %s" all $setup_worst $setup_tns $hold_worst $hold_tns \
+line "  paths                 setup worst   setup tns   hold worst    hold tns  setup ends   hold ends    result"
+line [format "  %-20s %12.1f %11.1f %12.1f %11.1f %11s %11s    %s" all $setup_worst $setup_tns $hold_worst $hold_tns - - \
   [verdict [expr {$setup_worst >= 0 && $hold_worst >= 0}]]]
 if {$setup_worst < 0} {
   miss [format "setup slack %.1f ps, total %.1f ps" $setup_worst $setup_tns]
@@ -441,12 +442,13 @@ if {$mode eq "shift"} {
   set scan_inputs [lmap {pin value} $scan_enables {get_pins [get_full_name [$pin instance]]/SI}]
   dict set crossings scan_paths [list -to $scan_inputs]
 }
+set hold_figures {}
 dict for {group selection} $crossings {
   set figures {}
   foreach side {max min} {
     set ends [find_timing_paths {*}$selection -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
-      lappend figures "" ""
+      lappend figures "" "" 0
       continue
     }
     set total 0.0
@@ -456,20 +458,22 @@ dict for {group selection} $crossings {
         set total [expr {$total + $slack}]
       }
     }
-    lappend figures [get_property [lindex $ends 0] slack] $total
+    lappend figures [get_property [lindex $ends 0] slack] $total [llength $ends]
   }
-  lassign $figures setup setup_total hold hold_total
+  lassign $figures setup setup_total setup_count hold hold_total hold_count
+  dict set hold_figures $group [list $hold $hold_count]
   if {$group eq "bank_to_bank" && $setup eq "" && $hold eq ""} {
-    line [format "  %-20s %12s %11s %12s %11s" $group none "" none ""]
+    line [format "  %-20s %12s %11s %12s %11s %11d %11d" $group none "" none "" 0 0]
     continue
   }
   if {$setup eq "" || $hold eq ""} {
     miss "$group has no [expr {$setup eq "" ? "setup" : "hold"}] path"
-    line [format "  %-20s %12s %11s %12s %11s    %s" $group [expr {$setup eq "" ? "none" : "-"}] "" [expr {$hold eq "" ? "none" : "-"}] "" MISS]
+    line [format "  %-20s %12s %11s %12s %11s %11d %11d    %s" $group [expr {$setup eq "" ? "none" : "-"}] "" \
+      [expr {$hold eq "" ? "none" : "-"}] "" $setup_count $hold_count MISS]
     continue
   }
-  line [format "  %-20s %12.1f %11.1f %12.1f %11.1f    %s" $group $setup $setup_total $hold $hold_total \
-    [verdict [expr {$setup >= 0 && $hold >= 0}]]]
+  line [format "  %-20s %12.1f %11.1f %12.1f %11.1f %11d %11d    %s" $group $setup $setup_total $hold $hold_total \
+    $setup_count $hold_count [verdict [expr {$setup >= 0 && $hold >= 0}]]]
   if {$setup < 0} {
     miss [format "%s setup slack %.1f ps, total %.1f ps" $group $setup $setup_total]
   }
@@ -486,6 +490,261 @@ line "  spine_to_u_bankN from the spine's flops and the inputs to the bank's flo
 line "  bank_to_bank from any bank's flops and macros through a bank output to any bank's flops and macros"
 if {$mode eq "shift"} {
   line "  scan_paths from anywhere to the SI pins of the scan flops"
+}
+line "  ends: timing endpoints with a path in the group, one worst path each, over which worst and tns are taken"
+
+# hold buffers by bank and direction
+proc region_of {pin} {
+  set region top
+  regexp {^(u_bank\d+)/} [get_full_name $pin] -> region
+  return $region
+}
+
+# the bank port whose inside net a pin of the bank sits on; flattening keeps the port's name on that net
+proc bank_port {pin} {
+  set name [get_full_name [$pin net]]
+  regsub {^u_bank\d+/} $name {} name
+  return $name
+}
+
+proc edges_of {vertex direction} {
+  set found {}
+  set edges [$vertex ${direction}_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    lappend found [$edge role] $edge
+  }
+  $edges finish
+  return $found
+}
+
+# The traces stay on the buffer's own level. Forward they stop at a timing check, a top port or the bank boundary,
+# and backward at a register or macro output, a top port, a constant or the bank boundary.
+proc forward_ends {driver} {
+  if {[dict exists $::forward_memo $driver]} {
+    return [dict get $::forward_memo $driver]
+  }
+  dict set ::forward_memo $driver {}
+  set region [region_of $driver]
+  set ends {}
+  foreach vertex [$driver vertices] {
+    foreach {role edge} [edges_of $vertex out] {
+      if {$role ne "wire"} continue
+      set load [$edge to_pin]
+      if {[$load is_top_level_port]} {
+        dict set ends [expr {[string match scan_* [get_full_name $load]] ? "scan" : "port"}] 1
+        continue
+      }
+      set load_region [region_of $load]
+      if {$load_region ne $region} {
+        set port [bank_port [expr {$region eq "top" ? $load : $driver}]]
+        dict set ends [expr {[string match scan_* $port] ? "scan" : ($region eq "top" ? "bank $load_region" : "out")}] 1
+        continue
+      }
+      set load_vertex [lindex [$load vertices] 0]
+      set checked 0
+      foreach {load_role load_edge} [edges_of $load_vertex in] {
+        if {$load_role in {setup hold recovery removal}} {
+          set checked 1
+        }
+      }
+      if {$checked} {
+        dict set ends [expr {[[$load liberty_port] name] in {SI SE} ? "scan" : "register"}] 1
+        continue
+      }
+      set followed 0
+      foreach {load_role load_edge} [edges_of $load_vertex out] {
+        if {$load_role eq "wire"} continue
+        set followed 1
+        foreach end [forward_ends [$load_edge to_pin]] {
+          dict set ends $end 1
+        }
+      }
+      if {!$followed} {
+        dict set ends open 1
+      }
+    }
+  }
+  set ends [dict keys $ends]
+  dict set ::forward_memo $driver $ends
+  return $ends
+}
+
+proc backward_starts {load} {
+  if {[dict exists $::backward_memo $load]} {
+    return [dict get $::backward_memo $load]
+  }
+  dict set ::backward_memo $load {}
+  set region [region_of $load]
+  set starts {}
+  foreach {role edge} [edges_of [lindex [$load vertices] 0] in] {
+    if {$role ne "wire"} continue
+    set driver [$edge from_pin]
+    if {[$driver is_top_level_port]} {
+      dict set starts [expr {[string match scan_* [get_full_name $driver]] ? "scan" : "port"}] 1
+      continue
+    }
+    set driver_region [region_of $driver]
+    if {$driver_region ne $region} {
+      set port [bank_port [expr {$region eq "top" ? $driver : $load}]]
+      dict set starts [expr {[string match scan_* $port] ? "scan" : ($region eq "top" ? "bank $driver_region" : "in")}] 1
+      continue
+    }
+    set arcs [edges_of [lindex [$driver vertices] end] in]
+    if {![llength $arcs]} {
+      dict set starts constant 1
+      continue
+    }
+    set sequential 0
+    foreach {arc_role arc} $arcs {
+      if {$arc_role ni {combinational "tristate enable" "tristate disable"}} {
+        set sequential 1
+      }
+    }
+    if {$sequential} {
+      dict set starts register 1
+      continue
+    }
+    foreach {arc_role arc} $arcs {
+      foreach start [backward_starts [$arc from_pin]] {
+        dict set starts $start 1
+      }
+    }
+  }
+  set starts [dict keys $starts]
+  dict set ::backward_memo $load $starts
+  return $starts
+}
+
+# standard-cell area of both levels and the hold buffers in it
+set cell_area [dict create top 0.0 banks 0.0]
+set hold_buffers {}
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical]} continue
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL" || $cell eq "" || [get_name $cell] eq $macro_cell} continue
+  set area [get_property $cell area]
+  set name [get_full_name $instance]
+  set level [expr {[string match u_bank*/* $name] ? "banks" : "top"}]
+  dict set cell_area $level [expr {[dict get $cell_area $level] + $area}]
+  if {[regexp {^(?:u_bank\d+/)?hold\d+$} $name]} {
+    lappend hold_buffers $instance $area
+  }
+}
+set all_cell_area [expr {[dict get $cell_area top] + [dict get $cell_area banks]}]
+if {$all_cell_area <= 0} {
+  stop "no standard-cell area found"
+}
+
+set forward_memo [dict create]
+set backward_memo [dict create]
+set buffer_groups [concat [join [lmap bank $bank_names {list ${bank}_to_spine spine_to_$bank}]] \
+  {"inside the spine" "inside the banks" scan ports "several groups" "not attributed"}]
+set tally [dict create]
+foreach group $buffer_groups {
+  dict set tally $group [list 0 0.0]
+}
+set level_tally [dict create top [list 0 0.0] banks [list 0 0.0]]
+set mixed [dict create]
+foreach {instance area} $hold_buffers {
+  set region top
+  regexp {^(u_bank\d+)/} [get_full_name $instance] -> region
+  set ends {}
+  set starts {}
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_pwr_gnd]} continue
+    if {[sta::pin_direction $pin] eq "input"} {
+      lappend starts {*}[backward_starts $pin]
+    } else {
+      lappend ends {*}[forward_ends $pin]
+    }
+  }
+  $pins finish
+  set starts [lsort -unique $starts]
+  set banks [lmap start $starts {expr {[string match "bank *" $start] ? [lindex $start 1] : [continue]}}]
+
+  # register and port ends take their group from the launching side
+  set groups [dict create]
+  foreach end [lsort -unique $ends] {
+    switch -glob -- $end {
+      scan {dict set groups scan 1}
+      "bank *" {dict set groups spine_to_[lindex $end 1] 1}
+      out {dict set groups ${region}_to_spine 1}
+      open {}
+      default {
+        if {[llength $banks]} {
+          foreach bank $banks {
+            dict set groups ${bank}_to_spine 1
+          }
+        } elseif {"in" in $starts} {
+          dict set groups spine_to_$region 1
+        } elseif {$end eq "port" || "port" in $starts} {
+          dict set groups ports 1
+        } elseif {"scan" in $starts} {
+          dict set groups scan 1
+        } else {
+          dict set groups [expr {$region eq "top" ? "inside the spine" : "inside the banks"}] 1
+        }
+      }
+    }
+  }
+  set groups [lsort [dict keys $groups]]
+  if {[llength $groups] == 1} {
+    set group [lindex $groups 0]
+  } elseif {[llength $groups]} {
+    set group "several groups"
+    dict incr mixed [join $groups " and "]
+  } else {
+    set group "not attributed"
+  }
+  lassign [dict get $tally $group] count sum
+  dict set tally $group [list [incr count] [expr {$sum + $area}]]
+  set level [expr {$region eq "top" ? "top" : "banks"}]
+  lassign [dict get $level_tally $level] count sum
+  dict set level_tally $level [list [incr count] [expr {$sum + $area}]]
+}
+
+lassign [dict get $level_tally top] top_count top_area
+lassign [dict get $level_tally banks] bank_count bank_area
+set hold_area [expr {$top_area + $bank_area}]
+set hold_share [expr {100.0 * $hold_area / $all_cell_area}]
+line ""
+line "hold buffers by bank and direction"
+line "  group                buffers   area um2   hold worst   hold ends"
+foreach group $buffer_groups {
+  lassign [dict get $tally $group] count sum
+  set worst -
+  set paths -
+  if {[dict exists $hold_figures $group]} {
+    lassign [dict get $hold_figures $group] worst paths
+    if {$worst ne ""} {
+      set worst [format %.1f $worst]
+    }
+  }
+  line [format "  %-20s %7d %10.2f %12s %11s" $group $count $sum $worst $paths]
+}
+line [format "  %-20s %7d %10.2f" all [expr {$top_count + $bank_count}] $hold_area]
+dict for {groups count} $mixed {
+  line [format "    several groups %5d  %s" $count $groups]
+}
+line [format "  standard cells: spine %.2f um2, four banks %.2f um2, both levels %.2f um2" [dict get $cell_area top] \
+  [dict get $cell_area banks] $all_cell_area]
+line [format "  hold buffers: spine %d (%.2f um2), banks %d (%.2f um2, %d in each)" $top_count $top_area $bank_count \
+  $bank_area [expr {$bank_count / [llength $bank_names]}]]
+line [format "  hold-buffer share of standard-cell area over both levels %.2f%%, limit under %d%%    %s" $hold_share \
+  $hold_share_limit [verdict [expr {$hold_share < $hold_share_limit}]]]
+line "  a buffer is an instance hold<N> of the top or of a bank, traced through combinational cells on its own level"
+line "  forward to the first timing check, top port or bank pin and backward to the first register, macro, top port or"
+line "  bank pin. Reaching a bank input makes it spine_to_u_bankN, and reaching a bank output from inside u_bankN_to_spine."
+line "  At register and port ends the launching side decides: a u_bankN output gives u_bankN_to_spine, a bank's own"
+line "  inputs spine_to_u_bankN, a top port ports, and anything else the buffer's own level. SI and SE pins and scan"
+line "  ports count as scan. A buffer in more than one group is listed under several groups, one that reaches no end"
+line "  under not attributed."
+line "  hold worst and hold ends repeat the slack table"
+if {$hold_share >= $hold_share_limit} {
+  miss [format "hold buffers take %.2f%% of the standard-cell area over both levels, limit under %d%%" $hold_share $hold_share_limit]
 }
 
 # {edge {min ps max ps}}: propagated arrivals of clk at a pin for one transition there, by the clock edge that

@@ -68,7 +68,8 @@ proc drive_port {name net} {
 }
 
 # Where the chains are stitched after the flow's port buffering (the top), each scan_out gets a buffer of its own
-# beside its pin, kept out of later repairs, so that no chain's last flop drives a port straight.
+# beside its pin, so that no chain's last flop drives a port straight. It is not marked dont_touch, since repair
+# then cannot buffer the flop's other loads (RSZ-3006).
 set port_buffer ""
 if {[info exists ::env(SCAN_PORT_BUFFER)]} {
   set port_buffer $::env(SCAN_PORT_BUFFER)
@@ -94,7 +95,6 @@ proc buffer_port {name cell chain} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
 }
 
 proc centre {inst} {

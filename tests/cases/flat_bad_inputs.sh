@@ -62,6 +62,11 @@ sed -e 's/^\( *\)BUFx2_ASAP7_75t_R hold/\1BUFx2_ASAP7_75t_SL hold/' -e 's/^\( *\
   "$top_netlist" > "$out/fast_scan_links.v"
 expect_failure fast_scan_links "scan_paths hold slack -" shift FLAT_TOP_NETLIST="$out/fast_scan_links.v" || misses=$((misses + 1))
 
+# every hold buffer of the top swapped to BUFx24, which takes the hold buffers over the area limit
+sed -e 's/^\( *\)BUF[A-Za-z0-9]*_ASAP7_75t_\([A-Z]*\) hold/\1BUFx24_ASAP7_75t_\2 hold/' "$top_netlist" > "$out/large_hold_buffers.v"
+expect_failure large_hold_buffers "hold buffers take .* limit under 10%" func FLAT_TOP_NETLIST="$out/large_hold_buffers.v" \
+  || misses=$((misses + 1))
+
 if [ $misses -gt 0 ]; then
   echo "flat cases: $misses misses"
   exit 1
