@@ -80,11 +80,12 @@ own:
 	scripts/xcheck.sh $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v || status=1; \
 	scripts/flat_timing.sh || status=1; \
 	sta -no_init -no_splash -threads 4 -exit scripts/boundary_budgets.tcl > $(BUILD)/own/budgets.log 2>&1 || status=1; \
+	COMPARE_THREADS=4 scripts/view_compare.sh || status=1; \
 	openroad -exit -no_init -no_splash scripts/layout_metrics.tcl || status=1; \
 	exit $$status
 
 # both levels from a clean checkout to GDS, then sign-off and the own checks; the bank's sign-off runs while the top
-# is built (SIGNOFF_ARGS = --release --record for a release)
+# is built (SIGNOFF_ARGS = --record to renew the recorded figures)
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) bank-final
