@@ -71,3 +71,6 @@ export PRE_CTS_TCL = $(BANK_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(BANK_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# With the compare budgets split, repair stopped at +0.06 ps after global route and detailed routing then lost
+# 8 ps (-5.4 ps at sign-off on that routed bank), so repair aims 15 ps above zero
+export SETUP_SLACK_MARGIN = 15
