@@ -280,8 +280,29 @@ budget, which the banks absorb, and the banks need the near tags and the rest of
 Views
 -----
 
-The hand-off holds the strip's GDS, netlist, SPEF and SDC and, for the bank, its GDS, netlist, SPEF, SDC, LEF,
-Liberty at SS, TT and FF and its published clock latency. The views leave out the following.
+``make`` writes the hand-off into ``build/handoff/`` from the final databases of both levels.
+
+=================================================  ==========================================================================
+File                                               Contents
+=================================================  ==========================================================================
+``bauxite_iq/bauxite_iq.gds``                      the strip with the banks merged
+``bauxite_iq/bauxite_iq.v``, ``.spef``             the strip's netlist (banks as instances) and parasitics
+``bauxite_iq/bauxite_iq_func.sdc``, ``_shift``     the strip's constraints of each mode, resolved on the routed design
+``iq_bank/iq_bank.gds``, ``.v``, ``.spef``         the bank's layout, netlist and parasitics
+``iq_bank/iq_bank_func.sdc``, ``_shift``           the bank's constraints of each mode with its port budgets
+``iq_bank/iq_bank.lef``                            the bank's abstract
+``iq_bank/iq_bank_slow.lib``, ``_typ``, ``_fast``  the bank's timing views at SS, TT and FF
+``iq_bank/iq_bank_*_latency.txt``                  the published clock latency at each corner (sinks, minimum, maximum, mean)
+``MANIFEST``                                       every file with its size, SHA-256 digest, run and commit
+=================================================  ==========================================================================
+
+ASAP7 has one extraction rule set, so each SPEF serves the slow and the fast corner. The mode SDCs are written by
+``write_sdc`` after the project's constraints are read on the routed design, so they carry the port delays with
+the reference register that the budgets count from, and need neither the sign-off procedures nor a mode variable.
+The order of the flops in each scan chain is reported by the flow (``scan_chains.txt`` with each level's reports),
+and is not part of the hand-off.
+
+The views leave out the following.
 
 * The payload macro ``fakeregfile_32x46`` has a Liberty view at the typical corner only (0.7 V, 25 C). It is timed
   at every corner with a 10% derate, and its power and the IR drop rest on the assumed 1.2 mW a macro. Every figure

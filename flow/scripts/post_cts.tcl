@@ -198,5 +198,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# The payload macros need 50 ps of hold and are clocked after the reference register, and repair can leave their
+# inputs short of its margin (a write enable at +4 ps after global routing, -2.9 ps at sign-off). Each macro input
+# under the margin with setup to spare gets a buffer of its own, named as repair names its hold buffers.
+set macro_hold_margin 15
+set macro_hold_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==fakeregfile_32x46"] -filter "direction==input"] {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $hold] || $hold >= $macro_hold_margin || $setup < 4 * $macro_hold_margin} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name hold[expr {900000 + $macro_hold_buffers}] -net_name net_hold_macro_$macro_hold_buffers
+  incr macro_hold_buffers
+}
+estimate_parasitics -placement
+puts "post_cts: $macro_hold_buffers macro input hold buffers"
 detailed_placement
 check_placement -verbose
