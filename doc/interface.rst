@@ -26,15 +26,17 @@ over the uops in the queue. "Younger than the flush" means strictly younger than
 Clocks and resets
 -----------------
 
-===========  =========  ==========================================================================
-Port         Dir        Description
-===========  =========  ==========================================================================
-``clk``      in         core clock, 1.176 ns (850 MHz); enters at mid-south
-``rst_n``    in         core reset, active low, asserted asynchronously, released synchronously
-                        inside the block
-``pclk``     in         APB clock, 10 ns, asynchronous to ``clk``
-``presetn``  in         APB reset, active low, asserted asynchronously
-===========  =========  ==========================================================================
+===========  ===  =====  =============================================================================
+Port         Dir  Width  Description
+===========  ===  =====  =============================================================================
+``clk``      in   1      core clock, 1.176 ns (850 MHz) in functional operation and 10 ns in scan shift;
+                         enters at mid-south
+``rst_n``    in   1      core reset, active low, asserted asynchronously and released synchronously to
+                         ``clk`` inside the block
+``pclk``     in   1      APB clock, 10 ns, asynchronous to ``clk``
+``presetn``  in   1      APB reset, active low, asserted asynchronously and released synchronously to
+                         ``pclk`` inside the block
+===========  ===  =====  =============================================================================
 
 Each reset enters a two-flop synchronizer in its own domain. The core domain leaves reset in two stages: the
 spine two ``clk`` edges after ``rst_n`` rises, and the banks one edge later.
@@ -53,7 +55,7 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 * The credit counts held for rename restart from zero. Once the spine and a bank are out of reset, that bank's
   ``ENTRIES`` credits are returned on ``crd_count`` in one cycle, no later than six cycles after ``rst_n``
   rises. A bank that is disabled in ``BANK_EN`` at that moment returns nothing until it is enabled.
-* ``STATUS`` is cleared. ``BANK_EN`` keeps its value, since it is in the APB domain.
+* ``STATUS`` and ``OCCUPANCY`` are cleared. ``BANK_EN`` keeps its value, since it is in the APB domain.
 * An APB access to ``STATUS`` or ``OCCUPANCY`` that starts or is pending while the core domain is in reset,
   as seen on ``pclk``, completes with ``apb_pslverr`` set.
 
@@ -61,7 +63,7 @@ APB reset alone (``presetn`` low, ``rst_n`` high):
 
 * ``BANK_EN`` returns to all ones, so every disabled bank is enabled again and its withheld credits are returned.
 * ``apb_pready`` is low while ``presetn`` is low, so no transfer completes. An access in progress is abandoned.
-* The core domain keeps running and keeps its state.
+* The core domain keeps running and keeps its state, ``STATUS`` and ``OCCUPANCY`` included.
 
 Every port ignores its transfer while the logic behind it is in reset: a uop offered to the core domain in
 reset is not accepted, and rename holds no credit at that time to offer one.
@@ -69,52 +71,57 @@ reset is not accepted, and rename holds no credit at that time to offer one.
 Ports
 -----
 
+Every port other than the clocks, the resets and ``scan_en`` is sampled or driven at the rising edge of the clock
+in its Clock column. Every output is driven from a flop, so no input reaches an output in the cycle in which it is
+sampled. The one exception is ``presetn``, which forces ``apb_pready`` low as soon as it is asserted.
+
 Dispatch (``dsp_``, north edge, from rename)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Four lanes, lane *i* in bits ``[i*W +: W]`` of each vector.
 
-=====================  =====  =====================================================================
-Port                   Width  Description
-=====================  =====  =====================================================================
-``dsp_valid``          4      lane holds a uop
-``dsp_bank``           2x4    target bank 0 to 3; at most one lane per bank in a cycle
-``dsp_class``          2x4    port class: 0 any port of the bank's side, 1 to 3 the first, second or
-                              third port of the side
-``dsp_lat``            2x4    result latency minus one (0 is one cycle, 3 is four cycles)
-``dsp_rob``            9x4    reorder-buffer index
-``dsp_dst_valid``      4      the uop writes a register; when clear, ``dsp_dst`` is ignored and the
-                              uop never broadcasts a tag
-``dsp_dst``            8x4    destination tag
-``dsp_src1``           8x4    first source tag
-``dsp_src1_ready``     4      first source is ready (rename's busy table, see the dispatch window)
-``dsp_src2``           8x4    second source tag
-``dsp_src2_ready``     4      second source is ready
-``dsp_payload``        92x4   opaque payload
-=====================  =====  =====================================================================
+=====================  ===  =====  =======  =================================================================
+Port                   Dir  Width  Clock    Description
+=====================  ===  =====  =======  =================================================================
+``dsp_valid``          in   4      ``clk``  lane holds a uop
+``dsp_bank``           in   2x4    ``clk``  target bank 0 to 3; at most one lane per bank in a cycle
+``dsp_class``          in   2x4    ``clk``  port class: 0 any port of the bank's side, 1 to 3 the first,
+                                            second or third port of the side
+``dsp_lat``            in   2x4    ``clk``  result latency minus one (0 is one cycle, 3 is four cycles)
+``dsp_rob``            in   9x4    ``clk``  reorder-buffer index
+``dsp_dst_valid``      in   4      ``clk``  the uop writes a register; when clear, ``dsp_dst`` is ignored
+                                            and the uop never broadcasts a tag
+``dsp_dst``            in   8x4    ``clk``  destination tag
+``dsp_src1``           in   8x4    ``clk``  first source tag
+``dsp_src1_ready``     in   4      ``clk``  first source is ready (rename's busy table, see the dispatch
+                                            window)
+``dsp_src2``           in   8x4    ``clk``  second source tag
+``dsp_src2_ready``     in   4      ``clk``  second source is ready
+``dsp_payload``        in   92x4   ``clk``  opaque payload
+=====================  ===  =====  =======  =================================================================
 
 A uop that reads no register is sent with the source marked ready. Lanes are processed in lane order 0 to 3.
 
 Flush (``fl_``, north edge, from the reorder buffer)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=============  =====  ==================================================================
-Port           Width  Description
-=============  =====  ==================================================================
-``fl_valid``   1      flush in this cycle
-``fl_rob``     9      every uop younger than this index, dispatched in this cycle or
-                      earlier, is removed
-=============  =====  ==================================================================
+=============  ===  =====  =======  ==========================================================================
+Port           Dir  Width  Clock    Description
+=============  ===  =====  =======  ==========================================================================
+``fl_valid``   in   1      ``clk``  flush in this cycle
+``fl_rob``     in   9      ``clk``  every uop younger than this index, dispatched in this cycle or earlier,
+                                    is removed
+=============  ===  =====  =======  ==========================================================================
 
 Credits (``crd_``, north edge, to rename)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-==============  =====  ===========================================================================
-Port            Width  Description
-==============  =====  ===========================================================================
-``crd_count``   6x4    credits returned for bank *b* in this cycle (bits ``[6b +: 6]``), 0 to
-                       ``ENTRIES``
-==============  =====  ===========================================================================
+==============  ===  =====  =======  =========================================================================
+Port            Dir  Width  Clock    Description
+==============  ===  =====  =======  =========================================================================
+``crd_count``   out  6x4    ``clk``  credits returned for bank *b* in this cycle (bits ``[6b +: 6]``), 0 to
+                                     ``ENTRIES``
+==============  ===  =====  =======  =========================================================================
 
 Rename adds ``crd_count`` to its credits for each bank, and may use a credit returned in cycle t for a lane in
 cycle t+1 or later. Credits are returned for issued uops, flushed entries, lanes dropped by a flush and lanes
@@ -123,12 +130,12 @@ discarded as bank conflicts.
 Wakeup export (``wk_``, north edge, to rename's busy table)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=============  =====  ==========================================================================
-Port           Width  Description
-=============  =====  ==========================================================================
-``wk_valid``   8      tag bus *k* carried a tag in the previous cycle
-``wk_tag``     8x8    that tag
-=============  =====  ==========================================================================
+=============  ===  =====  =======  ==========================================================================
+Port           Dir  Width  Clock    Description
+=============  ===  =====  =======  ==========================================================================
+``wk_valid``   out  8      ``clk``  tag bus *k* carried a tag in the previous cycle
+``wk_tag``     out  8x8    ``clk``  that tag
+=============  ===  =====  =======  ==========================================================================
 
 Bus order: 0 to 2 are the tag buses of issue ports 0 to 2 (west side), 3 is the west load-return bus, 4 to 6
 are issue ports 3 to 5 (east side), 7 is the east load-return bus. Each bus carries at most one tag a cycle.
@@ -138,19 +145,20 @@ APB (``apb_``, north edge)
 
 An AMBA 3 APB completer on ``pclk``, without ``PPROT`` or ``PSTRB``.
 
-=================  =====  =====  ==========================================================================
-Port               Dir    Width  Description
-=================  =====  =====  ==========================================================================
-``apb_psel``       in     1      the block is selected; an access starts in the first cycle it is seen high
-``apb_penable``    in     1      access phase
-``apb_pwrite``     in     1      write when high
-``apb_paddr``      in     8      byte address of a register; any other value, an unaligned one included,
-                                 completes with ``apb_pslverr``
-``apb_pwdata``     in     32     write data; bits 31 to 4 are not used by any register
-``apb_prdata``     out    32     read data, valid while ``apb_pready`` is high
-``apb_pready``     out    1      the access completes in this cycle
-``apb_pslverr``    out    1      the access failed, valid while ``apb_pready`` is high
-=================  =====  =====  ==========================================================================
+=================  ===  =====  ========  ===================================================================
+Port               Dir  Width  Clock     Description
+=================  ===  =====  ========  ===================================================================
+``apb_psel``       in   1      ``pclk``  the block is selected; an access starts in the first cycle it is
+                                         seen high
+``apb_penable``    in   1      ``pclk``  access phase
+``apb_pwrite``     in   1      ``pclk``  write when high
+``apb_paddr``      in   8      ``pclk``  byte address of a register; any other value, an unaligned one
+                                         included, completes with ``apb_pslverr``
+``apb_pwdata``     in   32     ``pclk``  write data; bits 31 to 4 are not used by any register
+``apb_prdata``     out  32     ``pclk``  read data, valid while ``apb_pready`` is high
+``apb_pready``     out  1      ``pclk``  the access completes in this cycle
+``apb_pslverr``    out  1      ``pclk``  the access failed, valid while ``apb_pready`` is high
+=================  ===  =====  ========  ===================================================================
 
 Issue ports (``iss_``, south edge, to register read)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -158,44 +166,49 @@ Issue ports (``iss_``, south edge, to register read)
 Six ports, port *p* in bits ``[p*W +: W]``. Ports 0 to 2 serve banks 0 and 1 (west), ports 3 to 5 serve banks
 2 and 3 (east).
 
-=====================  =====  =============================================
-Port                   Width  Description
-=====================  =====  =============================================
-``iss_valid``          6      a uop issues on port *p* in this cycle
-``iss_rob``            9x6    its reorder-buffer index
-``iss_dst_valid``      6      it writes a register
-``iss_dst``            8x6    destination tag
-``iss_src1``           8x6    first source tag
-``iss_src2``           8x6    second source tag
-``iss_payload``        92x6   payload as dispatched
-=====================  =====  =============================================
+=====================  ===  =====  =======  =================================================================
+Port                   Dir  Width  Clock    Description
+=====================  ===  =====  =======  =================================================================
+``iss_valid``          out  6      ``clk``  a uop issues on port *p* in this cycle
+``iss_rob``            out  9x6    ``clk``  its reorder-buffer index
+``iss_dst_valid``      out  6      ``clk``  it writes a register
+``iss_dst``            out  8x6    ``clk``  destination tag
+``iss_src1``           out  8x6    ``clk``  first source tag
+``iss_src2``           out  8x6    ``clk``  second source tag
+``iss_payload``        out  92x6   ``clk``  payload as dispatched
+=====================  ===  =====  =======  =================================================================
 
 Fields other than ``iss_valid`` are undefined when ``iss_valid`` is low.
 
 Load return (``ld_``, south edge, from the load unit)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=============  =====  ===========================================================================
-Port           Width  Description
-=============  =====  ===========================================================================
-``ld_valid``   2      a load's result tag returns: bit 0 west side, bit 1 east side
-``ld_tag``     8x2    the tag
-=============  =====  ===========================================================================
+=============  ===  =====  =======  ==========================================================================
+Port           Dir  Width  Clock    Description
+=============  ===  =====  =======  ==========================================================================
+``ld_valid``   in   2      ``clk``  a load's result tag returns: bit 0 west side, bit 1 east side
+``ld_tag``     in   8x2    ``clk``  the tag
+=============  ===  =====  =======  ==========================================================================
 
 Scan (``scan_``, south edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=============  =====  ===========================================================================
-Port           Width  Description
-=============  =====  ===========================================================================
-``scan_en``    1      shift enable; low in functional operation
-``scan_in``    44     chain inputs: bits ``[8b +: 8]`` are bank *b*'s chains, bits 32 to 43 the
-                      spine's
-``scan_out``   44     chain outputs, in the same order
-=============  =====  ===========================================================================
+=============  ===  =====  ===========  =======================================================================
+Port           Dir  Width  Clock        Description
+=============  ===  =====  ===========  =======================================================================
+``scan_en``    in   1      static       shift enable, held high through shift and low in functional
+                                        operation
+``scan_in``    in   44     ``clk``,     chain inputs: bits ``[8b +: 8]`` are bank *b*'s chains, bits 32 to
+                           ``pclk``     43 the spine's
+``scan_out``   out  44     ``clk``,     chain outputs, in the same order
+                           ``pclk``
+=============  ===  =====  ===========  =======================================================================
 
-Chains are made of scan flip-flops with an inverting output, so a chain with an odd number of flops inverts.
-``scan_en`` also opens every clock gate. The chain order is given by the layout and published with it.
+Chain 43 holds the APB registers and shifts on ``pclk``. Every other chain shifts on ``clk``. In shift both
+clocks run at 10 ns. Chains are made of scan flip-flops with an inverting output, so a chain with an odd number of
+flops inverts. ``scan_en`` also opens every clock gate. The chain order is given by the layout and published with
+it. The chains are stitched in the layout, so in the RTL every bit of ``scan_out`` is tied to 0 and ``scan_in`` is
+not connected.
 
 Operation
 ---------
@@ -222,8 +235,9 @@ credit changes. Both can occur in one cycle.
 
 Credit return. The credit of an entry freed by issue appears on ``crd_count`` in the cycle in which the uop
 appears on ``iss_``. Credits freed by a flush in cycle F, including those of dropped lanes, appear no later than
-cycle F+5. A discarded bank-conflict lane's credit appears no later than cycle D+5. The block never returns more
-credits than rename has spent, so rename never holds more than ``ENTRIES`` credits for a bank.
+cycle F+5. A discarded bank-conflict lane's credit appears no later than cycle D+5. A disabled bank withholds
+these credits instead (section Bank enable). The block never returns more credits than rename has spent, so rename
+never holds more than ``ENTRIES`` credits for a bank.
 
 Select and issue
 ^^^^^^^^^^^^^^^^
@@ -231,7 +245,9 @@ Select and issue
 Each half of a bank nominates, every cycle, its oldest entry whose sources are both ready and which has not been
 granted, leaving out the entry it nominated in the previous cycle. For each of its three ports, each side grants
 the oldest of its four nominations bound to that port, subject to the tag slot rule below. A nomination that is
-not granted is dropped, and its entry can be nominated again two cycles later.
+not granted is dropped, and its entry can be nominated again two cycles later. A half takes its entries' age from
+the order in which they were written, and the grant compares ROB indices. The two orders agree because rename
+presents uops in program order.
 
 ================  =====================================================================================
 Cycle             Event for one uop
@@ -300,28 +316,33 @@ reaches the core domain.
 Registers
 ---------
 
-Accesses are 32 bits wide. An address that is not in the table completes with ``apb_pslverr`` set, reads 0 and
-is not written.
+Accesses are 32 bits wide. An address that is not in the table completes with ``apb_pslverr`` set and no wait
+state, reads 0 and is not written.
 
-=========  =============  ======  =====  =======================================================================
-Offset     Name           Access  Reset  Description
-=========  =============  ======  =====  =======================================================================
-``0x00``   ``ID``         RO      n/a    identification word ``0x49510100``
-``0x04``   ``BANK_EN``    RW      0xF    bit *b* enables bank *b*; bits 31 to 4 read 0 and ignore writes
-``0x08``   ``STATUS``     RO/W1C  0      bit 0 ``CREDIT``: a lane named a bank without a credit; bit 1
-                                         ``CONFLICT``: two lanes named one bank. Writing 1 clears a bit.
-                                         Core domain, cleared by the core reset.
-``0x0C``   ``OCCUPANCY``  RO      0      valid entries of bank *b* in bits ``[8b +: 6]``; core domain
-=========  =============  ======  =====  =======================================================================
+=========  =============  ======  =====  ======  ===============================================================
+Offset     Name           Access  Reset  Domain  Description
+=========  =============  ======  =====  ======  ===============================================================
+``0x00``   ``ID``         RO      n/a    n/a     identification word ``0x49510100``, a constant
+``0x04``   ``BANK_EN``    RW      0xF    APB     bit *b* enables bank *b*; bits 31 to 4 read 0 and ignore
+                                                 writes. Reset by ``presetn``.
+``0x08``   ``STATUS``     RO/W1C  0      core    bit 0 ``CREDIT``: a lane was discarded as a missing credit; bit
+                                                 1 ``CONFLICT``: a lane was discarded as a bank conflict. A lane
+                                                 presented in cycle D sets its bit at the end of D+1. Writing 1
+                                                 clears a bit. Bits 31 to 2 read 0. Reset by ``rst_n``.
+``0x0C``   ``OCCUPANCY``  RO      0      core    valid entries of bank *b* in bits ``[8b +: 6]``, other bits
+                                                 read 0. An entry is counted from the cycle after it is written
+                                                 up to the cycle in which it is freed. Reset by ``rst_n``.
+=========  =============  ======  =====  ======  ===============================================================
 
 ``ID`` and ``BANK_EN`` complete with no wait state. ``STATUS`` and ``OCCUPANCY`` are core-domain registers: an
 access inserts wait states while a request and acknowledge handshake crosses to ``clk`` and back. A read returns
-values captured in one core cycle after the access began and before ``apb_pready`` rises, and a write to ``STATUS`` takes effect in the core
-domain before ``apb_pready`` rises. When an error and its clear reach the core domain in the same cycle, the error
-is kept. A write to ``ID`` completes with no effect and no error. A write to ``OCCUPANCY`` waits for the handshake
-like a read and has no effect and no error. The handshake takes at most ten ``pclk`` cycles. If the core domain is in
-reset, as seen on ``pclk``, when the access starts or while it waits, the access completes with
-``apb_pslverr`` set, a read returns 0 and a write has no effect.
+values captured in one core cycle after the access began and before ``apb_pready`` rises, and a write to
+``STATUS`` takes effect in the core domain before ``apb_pready`` rises. When an error and its clear reach the core
+domain in the same cycle, the error is kept. A write to ``ID`` completes with no effect and no error. A write to
+``OCCUPANCY`` waits for the handshake like a read and has no effect and no error. The handshake takes at most ten
+``pclk`` cycles. If the core domain is in reset, as seen on ``pclk``, when the access starts, the access completes
+with no wait state and ``apb_pslverr`` set. If the core reset is seen while the access waits, the access completes
+with ``apb_pslverr`` set in the next cycle. In both cases a read returns 0 and a write has no effect.
 
 Contention and ordering
 -----------------------
@@ -346,7 +367,8 @@ Dispatch and credits
    * - Lane without a credit
      - Discarded, ``STATUS.CREDIT`` set, no credit change, and the side's class-0 pointer does not advance.
    * - Lane that spends a credit returned in the same cycle
-     - The credit counts only from the next cycle, so the lane is discarded as a missing credit.
+     - The credit counts only from the next cycle. The lane is judged without it, and is discarded as a missing
+       credit when rename held no other credit for the bank.
    * - Class-0 lanes to both banks of one side in one cycle
      - Bound in lane order to consecutive ports from the side's pointer. The two sides' pointers are independent.
    * - Class-0 and class 1 to 3 lanes bound to one port
@@ -370,7 +392,7 @@ Entries, payload and wakeup
      - The written entry is kept. Its lane is never younger than that flush, because such a lane was dropped in the
        dispatch register.
    * - Entry freed by its read and by a flush in one cycle
-     - Freed once, counted once on ``fr_count`` and credited once.
+     - Freed once and credited once.
    * - Payload macro read of the entry being written
      - Never occurs. A write goes to an entry that is free in that cycle, and a read goes to a valid entry that is
        granted and not removed by a flush. The macro's model returns X if it did.
@@ -414,6 +436,14 @@ Select, grant and tag buses
      - Never occurs: tag slots are reserved at grant.
    * - Oldest nomination refused for a taken slot
      - The slot of its retry is held against younger nominations (section Select and issue, Tag slots).
+   * - One half granted on two ports
+     - Never occurs. A half nominates one entry a cycle, and that entry is bound to one port.
+   * - Bus cycle reserved by a delayed tag that a flush in F removes
+     - Free from cycle F+1 on, and can be granted to a later nomination.
+   * - Hold for a uop that a flush in F removes
+     - A flush does not clear holds, so the hold stays until its bus cycle has passed. It can still refuse, once, a
+       latency-1 nomination in F+3 of a new-path uop whose ROB index is younger than the removed uop's. That uop can
+       be nominated again two cycles later.
 
 Flush
 ^^^^^
@@ -426,8 +456,9 @@ Flush
      - Outcome
    * - Dispatch in the flush cycle F
      - Lanes younger than ``fl_rob`` are dropped. An accepted lane that is dropped returns its credit and, if it is of
-       class 0, advances its side's pointer. A dropped lane without a credit still sets ``STATUS.CREDIT``. Lanes not
-       younger than ``fl_rob`` are kept.
+       class 0, advances its side's pointer. A dropped lane keeps its place in its bank's lane order and sets the
+       same ``STATUS`` bits as a kept lane, so a later lane to the same bank is still discarded. Lanes not younger
+       than ``fl_rob`` are kept.
    * - Dispatch in cycle F+1
      - New path: kept, whatever the ROB index.
    * - Uop whose ROB index equals ``fl_rob``
@@ -466,6 +497,9 @@ Bank enable
        cycles apart.
    * - Bank disabled when the core reset ends
      - Its ``ENTRIES`` credits are withheld until it is enabled.
+   * - One write that changes several bits of ``BANK_EN``
+     - Each bit crosses to ``clk`` through its own synchronizer, so the banks can see their changes in different
+       cycles, each within four cycles.
 
 Registers and resets
 ^^^^^^^^^^^^^^^^^^^^
@@ -490,7 +524,8 @@ Here r is the first cycle in which ``rst_n`` is sampled high after a core reset.
    * - APB access during APB reset
      - Not accepted: ``apb_pready`` stays low, and an access in progress is abandoned.
    * - APB reset while a ``STATUS`` or ``OCCUPANCY`` access waits
-     - Abandoned. A clear that has already reached the core domain stays applied. The order is free.
+     - Abandoned. The request may already have reached the core domain, so whether the clear of an abandoned
+       ``STATUS`` write is applied is free.
    * - APB access that starts in the first ``pclk`` cycles after ``presetn`` rises
      - Waits with ``apb_pready`` low until the APB side leaves reset, two ``pclk`` edges after ``presetn`` rises, and
        then completes normally from either phase.
@@ -509,3 +544,9 @@ Here r is the first cycle in which ``rst_n`` is sampled high after a core reset.
    * - Both resets at once
      - Each domain acts as for its own reset. ``BANK_EN`` returns to all ones, so every bank returns its credits after
        the core reset.
+   * - APB write and read of one register
+     - Never overlap, since the completer takes one access at a time. A read of ``BANK_EN`` after a write returns the
+       written value, whether or not the core domain has applied it yet.
+   * - ``scan_en`` raised while the block holds uops
+     - Every clock gate opens and, in the netlist, every scan flop shifts, so the state of both domains is lost.
+       Functional operation resumes after both resets.
