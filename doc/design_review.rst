@@ -120,7 +120,7 @@ failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interf
        sources with all eight buses and ORs the hits into its ready bits, and after routing this misses the bank's
        350 ps share by 62 ps at SS (bank-route-1): 87 ps of input buffers, 72 ps of compare, 148 ps for the OR of
        eight hits, and 44 ps of clock derate and skew between the reference register and the ready flop.
-     - high, open
+     - high
      - The far hits are ORed into the held ready bit on a kept net and the near hits kept apart, so synthesis no
        longer balances the early far hits into the late tree (bank-route-2): -35.1 ps. The worst path is now the
        dispatch-write bypass, whose hit of the near tags fans out to all 32 entries after an OR3x2 and a BUFx12f.
@@ -130,8 +130,9 @@ failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interf
        budgets. The pins that meet in the compares (``tag_near_``, ``wr_src``, ``wr_valid``) and ``nom_`` now have
        budgets of their own, a 400 ps bank share for the tags and sources, 380 ps for the tags' valid bits and 500 ps
        for ``nom_``, with each row's sum unchanged. The rest of the dispatch write arrives within 6 ps of its budget
-       and keeps the even split.
-     - flat timing at the slow corner in runs/
+       and keeps the even split. Release-1 signs the bank off at +3.9 ps, and the strip closes flat with the spine
+       inside every new share.
+     - release-1 (bank sign-off, flat timing and the budget report)
 
 Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named
 here that fails stays in the bench as a listed miss.

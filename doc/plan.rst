@@ -237,6 +237,11 @@ balance the early far hits into the late near-hit tree. Cell area rose by 0.4% (
 moves the bank's floorplan utilization by less than half a point, so the outline stands. The wakeup setup miss at
 SS went from -62.3 ps (bank-route-1) to -35.1 ps (bank-route-2); the worst path is now the dispatch-write bypass.
 
+The RTL has not changed since. For release-1 the bank's port budgets were split at the compares (section Timing
+across the boundary), the bank's repair aims at 15 ps of setup, and each payload macro input still short of 15 ps
+of hold after repair at the tree gets a buffer of its own. None of these moves the bank's utilization by half a
+point, so the outline stands.
+
 Clocking
 --------
 

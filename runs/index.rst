@@ -18,4 +18,7 @@ own-checks-1     both        own checks       -94 flat   -7214      -20   n/a   
 bank-route-2     iq_bank     GDS, sign-off    -35        -1228      0     0           0    2261 (sign-off)
 top-route-2      bauxite_iq  GDS, sign-off    +4         0          +9    0           0    spine 2982, 36% of rows
 own-checks-2     both        own checks       -1 flat    -2         +8    n/a         n/a  n/a
+release-1        iq_bank     GDS, sign-off    +4         0          +5    0           0    2250 (sign-off)
+release-1        bauxite_iq  GDS, sign-off    +24        0          +7    0           0    spine 3036
+release-1        both        own checks       +12 flat   0          +7    n/a         n/a  skew 100.8 ps at SS
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

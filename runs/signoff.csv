@@ -10,19 +10,19 @@ bauxite_iq,bench_starve_max_wait,4
 bauxite_iq,bench_steady_end_ns,2793
 bauxite_iq,bench_steady_start_ns,441
 bauxite_iq,bench_uops,9320
-bauxite_iq,cell_area_um2,2982.05
+bauxite_iq,cell_area_um2,3036.2
 bauxite_iq,core_area_um2,27248.6
 bauxite_iq,die_area_um2,27460.7
 bauxite_iq,excepted_endpoints,148
 bauxite_iq,exceptions,9
-bauxite_iq,hold_slack_ns,0.008583
+bauxite_iq,hold_slack_ns,0.006979
 bauxite_iq,max_delays_ns,1.176
 bauxite_iq,period_ns,1.176
-bauxite_iq,power_mw,130.572
-bauxite_iq,setup_slack_ns,0.00426
+bauxite_iq,power_mw,130.38
+bauxite_iq,setup_slack_ns,0.024075
 bauxite_iq,synth_cells,16638
 bauxite_iq,timed_endpoints,14456
-bauxite_iq,wire_length_um,320269
+bauxite_iq,wire_length_um,317207
 iq_bank,bench_apb_max_wait,5
 iq_bank,bench_cycles,2528
 iq_bank,bench_flushes,225
@@ -34,15 +34,15 @@ iq_bank,bench_starve_max_wait,4
 iq_bank,bench_steady_end_ns,2793
 iq_bank,bench_steady_start_ns,441
 iq_bank,bench_uops,9320
-iq_bank,cell_area_um2,2260.73
+iq_bank,cell_area_um2,2250.31
 iq_bank,core_area_um2,4651.37
 iq_bank,die_area_um2,4717.85
 iq_bank,excepted_endpoints,0
 iq_bank,exceptions,1
-iq_bank,hold_slack_ns,0.000131
+iq_bank,hold_slack_ns,0.005318
 iq_bank,period_ns,1.176
-iq_bank,power_mw,28.8811
-iq_bank,setup_slack_ns,-0.035106
-iq_bank,synth_cells,12675
+iq_bank,power_mw,28.7655
+iq_bank,setup_slack_ns,0.003889
+iq_bank,synth_cells,12689
 iq_bank,timed_endpoints,7774
-iq_bank,wire_length_um,108475
+iq_bank,wire_length_um,109528

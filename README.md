@@ -10,49 +10,70 @@ their mirror images.
 
 ![bauxite_iq routed](doc/images/bauxite_iq_route.png)
 
-The routed strip, signal layers M2 to M7 (top-route-2): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
+The routed strip, signal layers M2 to M7 (release-1): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
 routed bank is in `doc/images/iq_bank_route.png`.
 
-The design is **not signed off**. Both levels are routed to GDS with no routing violations, and `signoff` has run
-whole on each (bank-route-2, top-route-2). The bank's sign-off fails only on slack: the dispatch-write bypass of
-the wakeup misses its share by 35.1 ps at SS, and one nomination output by 4.7 ps. The top's fails on electrical
-rules (1 capacitance pin, 18 slew pins, 11 unbuffered `scan_out` ports), which the routed-database ECO stage is
-for, and on its level check, since the bank is not a pass. Every open item stands in `signoff/pending`. The RTL
-changed after the freeze at the causes of the misses (Bauxite-IQ specification, RTL freeze).
-
-The figures come from stages run one by one (runs/bank-route-2, top-route-2). `make signoff` has not yet been run
-end to end from a clean checkout, so no release is named.
+Release 1.0 is the layout of run release-1: `make signoff` from a clean checkout of commit 0f1da95, with the
+sign-off figures recorded at commit RELEASE_COMMIT. Both levels are routed to GDS with no routing, DRC or LVS
+violation. `signoff` passes every check at the bank and at the strip, and the release bars give RELEASE_VERDICT.
+Of the project's own checks on the final layouts, flat timing closes setup and hold at SS and FF in both modes on
+every bank-to-spine and spine-to-bank path, and the one miss is the flat clock skew at SS, 100.8 ps against 100 ps.
+It is listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup -35.1 ps (63 endpoints, dispatch-write bypass), nomination outputs -4.7 ps | bank-route-2 (sign-off) |
-| Hold, bank, every corner | met | +0.1 ps at FF | bank-route-2 (sign-off) |
-| Core clock, top (its own sign-off, banks by their views) | 1.176 ns | +4.3 ps at SS | top-route-2 (sign-off) |
-| Hold, top, every corner | met | +8.6 ps at FF | top-route-2 (sign-off) |
-| Flat timing of the strip, SS and FF, both modes | met | every bank-to-spine and spine-to-bank group met; one top input path -1.2 ps at SS (`fl_rob` into the dispatch lanes) | own-checks-2 |
-| Flat insertion delay from `clk` | at most 595 ps | 437.2 ps at SS, 287.7 ps at FF | own-checks-2 |
-| Flat skew over all flops and macro clock pins | at most 100 ps | 63.0 ps at SS, 56.7 ps at FF | own-checks-2 |
-| Bank latency, published against flat | within 15 ps | within 4.1 ps at SS and 1.0 ps at FF, all four banks | own-checks-2 |
-| Hold-buffer area, both levels | under 10% of cell area | 4.5% of the strip (bank 3.4%, top 7.8%) | own-checks-2 |
-| SLVT share of cells | at most 28% | 19.3% of the strip (bank 26.2%, top 0.4%) | own-checks-2 |
-| Bank utilization | 52% | 52.15% at the floorplan, 57.9% routed | own-checks-2 |
-| Channels between partitions | at most 12 um | outer 8.0 um; the spine has none of its own | own-checks-2 |
-| Strip shape | about 5:1 | 392.688 x 69.930 um, 5.6:1 | top-route-2 |
-| Scan shift through every chain | every chain | pass: 8 chains in the bank, 44 in the strip | own-checks-2 |
-| No unknown control output after reset (Icarus, four-state) | none | pass at both levels | own-checks-2 |
-| Routing, DRC, LVS | clean | clean at both levels (top: 0 violations after 7 iterations) | bank-route-2, top-route-2 |
-| Static IR drop | 1% bank, 2% top | bank 0.92%; top 1.66% on each rail, fed over the whole M9 straps | bank-route-2, top-route-2 |
-| Electrical rules, top | met | 1 capacitance pin, 18 slew pins up to 425 ps, 11 `scan_out` ports unbuffered | top-route-2 |
-| Sustained issue rate | at least 3.96 a cycle | 4.0025 | `+test=workload` |
-| Peak issue | 6 a cycle | 6 | `+test=peak` |
-| Bank cells | about 21,000 (estimate) | 12,675 at `ENTRIES` = 32, the largest accepted | bank-route-2 |
-| Mutants, coverage, gate-level simulation | pass | pass at both levels (gate-level 24 of 24) | bank-route-2, top-route-2 |
+Every figure is from release-1 (sign-off of both levels and `make own` on its layouts), at the corners named.
 
-Figures that rest on the payload macro's typical-only view (10% derate) are estimates. The worst bank path and its
-cause are in `runs/bank-route-2.rst`, the strip's floorplan, grid and tree in `runs/top-route-2.rst`, and the flat
-figures in `runs/own-checks-2.rst`.
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup +3.9 ps |
+| Hold, bank, every corner | met | +5.3 ps at FF |
+| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +24.1 ps at SS |
+| Hold, strip, every corner | met | +7.0 ps at FF |
+| Flat timing of the strip, SS and FF, both modes | met | setup +12.3 ps (SS), hold +6.7 ps (FF); every bank-to-spine and spine-to-bank group met |
+| Flat insertion delay from `clk` | at most 595 ps | 454.1 ps at SS, 303.6 ps at FF |
+| Flat skew over all flops and macro clock pins | at most 100 ps | **100.8 ps at SS** (missed), 83.5 ps at FF |
+| Bank latency, published against flat | within 15 ps | within 4.3 ps at SS and 1.1 ps at FF, all four banks |
+| Hold-buffer area, both levels | under 10% of cell area | 4.7% of the strip (bank 4.0%, top 6.9%) |
+| SLVT share of cells | at most 28% | 12.1% of the strip (bank 16.4%, top 0.4%) |
+| Bank utilization | 52% | 52.11% at the floorplan, 57.64% routed |
+| Channels between partitions | at most 12 um | outer 8.0 um; the spine has none of its own |
+| Strip shape | about 5:1 | 392.688 x 69.930 um, 5.6:1 |
+| Scan shift through every chain | every chain | pass: 8 chains in the bank, 44 in the strip |
+| No unknown control output after reset (Icarus, four-state) | none | pass at both levels |
+| Routing, DRC, LVS | clean | clean at both levels |
+| Static IR drop | 1% bank, 2% top | bank 0.92%; top 1.65%, fed over the whole M9 straps |
+| Electrical rules (slew, capacitance, port buffers) | met | met at both levels |
+| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; none differs by more than 10 ps |
+| Sustained issue rate | at least 3.96 a cycle | 4.0025 (`+test=workload`) |
+| Peak issue | 6 a cycle | 6 (`+test=peak`) |
+| Bank cells | about 21,000 (estimate) | 12,689 synthesized, 14,996 placed, at `ENTRIES` = 32, the largest accepted |
+| Mutants, coverage, gate-level simulation | pass | pass at both levels (gate-level 24 of 24) |
+
+Figures that rest on the payload macro's typical-only view (10% derate) are estimates. The record of the run, with
+the hold buffers by bank and direction, the latency of each instance and the budgets against the flat strip, is
+`runs/release-1.rst`. The hand-off notes are `doc/integration.rst`.
+
+Closed in this release: the wakeup setup miss of the bank (budgets split at the compares), the bank's macro-input
+hold, the strip's slew, capacitance and `scan_out` port buffers, and the flat setup miss on `fl_rob`. Open: the
+flat skew at SS (0.8 ps over), from the lane 2 dispatch register, which is clocked one trunk net early for the
+`dsp_` input budget, and from `u_bank1`, whose clock pin the top tree reaches 20 to 30 ps after the other banks'.
+Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid feeds the M9 straps at points every
+21.6 um instead of along their length (first-pass trial); bank mutant 97 survives but needs a reset shorter than
+the specified 36 cycles; the same bank RTL synthesized twice differed by 14 cells; a flush does not clear a
+tag-slot hold, so a younger latency-1 uop can lose two cycles (performance only); the `BANK_EN` and reset-state
+synchronizers have no reset and need `pclk` running during reset.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit of the build | 0f1da95 (`make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1`, clean clone, 123 min) |
+| Commit of release 1.0 | RELEASE_COMMIT (the recorded figures, records and documents) |
+| Sign-off | RELEASE_SIGNOFF |
+| Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS, netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` |
+
+`make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
 
 ## Using it
 
@@ -69,19 +90,23 @@ with `scripts/check_floorplan.tcl` (its failure on a bad flow setting is part of
 the placed bank, the scan shift and four-state reset checks on the placed bank with their bad-input cases, and the
 top's synthesis with `signoff run --early` on its netlist.
 
-From a clean checkout, `make signoff` builds both levels to GDS (the bank first, then its views, then the top),
-runs `signoff` whole at both levels and then `make own`, the project's own checks on the final layouts. `make`
-builds the hand-off views into `build/handoff/`: GDS, netlist, SPEF and SDC of both levels, and the bank's LEF,
-Liberty for SS, TT and FF and its published clock latency. Other targets: `make bench`, `make bank-final`,
-`make bank-abstract`, `make top-final`, `make bank-image-final`, `make top-image-final`.
+From a clean checkout, `make signoff` builds the bank to GDS, signs it off while its views and the top are built,
+then signs off the top and runs `make own`, the project's own checks on the final layouts (`SIGNOFF_ARGS=--record`
+renews the recorded figures). `make` builds the hand-off into `build/handoff/`: GDS, netlist and SPEF of both
+levels, the SDC of each mode resolved on the routed design, the bank's LEF, Liberty for SS, TT and FF and its
+published clock latency, and a manifest with each file's digest, run (`RUN_NAME`) and commit. Other targets:
+`make bench`, `make bank-final`, `make bank-abstract`, `make top-final`, `make bank-image-final`,
+`make top-image-final`.
 
 The own checks, each seen to fail on the bad inputs under `tests/cases/`:
 
 | Script | Checks |
 |---|---|
-| `scripts/flat_timing.sh` | both final netlists linked in `sta`, every bank's SPEF by its instance path; setup and hold at SS and FF in both modes, bank-to-spine and spine-to-bank groups, flat insertion and skew, each bank's latency against its published figure |
+| `scripts/flat_timing.sh` | both final netlists linked in `sta`, every bank's SPEF by its instance path; setup and hold at SS and FF in both modes, bank-to-spine and spine-to-bank groups with their endpoint counts, flat insertion and skew, each bank's latency against its published figure, hold buffers by bank and direction and their share of cell area over both levels |
 | `scripts/scan_shift.sh` | every chain traced in the gate netlist and shifted in Icarus at both levels |
 | `scripts/xcheck.sh` | every flop and macro unknown at power-up; no control output unknown after reset |
+| `scripts/boundary_budgets.tcl` | a report, not a check: the bank's port budgets against arrival and required time at the bank pins of the flat strip at SS |
+| `scripts/view_compare.sh` | the bank views against flat timing, worst slack by bank, pin group, corner and check; fails only when a row is missing |
 | `scripts/layout_metrics.tcl` | hold-buffer area and SLVT share over both levels, bank utilization, channel widths |
 | `scripts/check_floorplan.tcl` | the bank's floorplan, pins, keep-outs, chains and routing layers |
 
@@ -92,9 +117,9 @@ The shift mode of the flat check holds the scan flops' SE pins at the value that
 `make do-bank-eco` and `make do-top-eco` are the routed-database ECO stages (`flow/eco.mk`): hold repair on the
 extracted parasitics of each corner, at the top also the `scan_out` port buffers and slew and capacitance repair,
 then legalization of the new cells only, incremental global and detailed routing with the other nets held, and
-a gate on hold at every corner and on the setup lost. The top's stage has not yet finished on top-route-2: its
-detailed route stopped twice on a pin without an access point (DRT-1231), and the retry that releases the named
-net was not run to its end. The hand-off and sign-off therefore still read the top's base layout.
+a gate on hold at every corner and on the setup lost. Release-1 needed neither. The top's stage ran to its end on
+the routed strip of a trial build of the same settings (7 new cells, routed with no violation in 23 minutes), and
+the bank's stage has not been run.
 
 ## Layout
 
