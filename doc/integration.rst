@@ -7,9 +7,9 @@ to the south, with banks 0 and 1 to the west of the spine and banks 2 and 3 mirr
 the ports and registers is specified in the Bauxite-IQ interface, and the design behind it in the Bauxite-IQ
 specification.
 
-The figures below come from the second routed pass, which is not signed off: the strip of run top-route-2 on the
-banks of bank-route-2, with the flat checks of own-checks-2. Each table names the run that made its figures, so that
-the figures of the final run can replace them.
+The figures below come from release 1.0, run release-1, in which both levels were built from a clean checkout and
+signed off, and the project's own checks were run on the final layouts. A table that names another run gives
+figures that release-1 did not measure again, from scripts that have not changed since.
 
 Outline
 -------
@@ -98,11 +98,10 @@ a bank. The top share assumes that the chip grid reaches every M9 strap, and the
 lies outside the 3%.
 
 =============  ==========  ==========================================  ============
-Level          Share       Measured, VDD and VSS                       Run
+Level          Share       Measured, worst rail                        Run
 =============  ==========  ==========================================  ============
-Bank           1%          0.91% and 0.92%                             bank-route-2
-Top            2%          1.66% and 1.66%, worst in ``u_bank0`` and   top-route-2
-                           ``u_bank3``
+Bank           1%          0.92%                                       release-1
+Top            2%          1.65%                                       release-1
 =============  ==========  ==========================================  ============
 
 Sign-off feeds each rail along the whole length of its 18 M9 straps, which is what the top share assumes of the chip
@@ -110,8 +109,8 @@ grid. The assumption is optimistic. Fed at points every 21.6 um along the straps
 pass's layout read 2.03% (VDD) and 1.96% (VSS), and fed every 43.2 um it read 2.30% and 2.55% (trial recorded with
 top-route-2). The top share therefore holds only when the chip grid reaches the M9 straps along their length, or
 at points closer than 21.6 um. Each payload macro is assumed to draw 1.2 mW, an estimate. Power on the sustained
-workload at the typical corner is 28.9 mW a bank (bank-route-2) and 130.6 mW for the strip (top-route-2), of which
-115.5 mW is drawn by the payload macros.
+workload at the typical corner is 28.8 mW a bank and 130.4 mW for the strip (release-1), of which about 115.5 mW
+is drawn by the payload macros.
 
 Clocks
 ------
@@ -126,19 +125,22 @@ after the banks.
 ===========================================================  ========  ========  ========  =======  ============
 Quantity (ps)                                                SS        TT        FF        Limit    Run
 ===========================================================  ========  ========  ========  =======  ============
-Insertion from ``clk``, largest late arrival                 437.2               287.7     595      own-checks-2
-Skew over every flop and macro clock pin, flat               63.0                56.7      100      own-checks-2
+Insertion from ``clk``, largest late arrival                 454.1               303.6     595      release-1
+Skew over every flop and macro clock pin, flat               100.8               83.5      100      release-1
 Mean register arrival of ``clk``, top-level sign-off         363.3     282.3     236.2              top-route-2
 Mean register arrival of ``pclk``                            62.3      47.5      39.1               top-route-2
-Bank latency, ``clk`` pin to flops and macro pins, mean      212.6     159.4     129.7              bank-route-2
-Bank latency, minimum and maximum                            205.3,    152.4,    121.7,             bank-route-2
-                                                             242.6     184.9     152.7
-Published bank latency against the flat figure, worst        4.1                 1.0       15       own-checks-2
+Bank latency, ``clk`` pin to flops and macro pins, mean      209.6     157.0     127.7              release-1
+Bank latency, minimum and maximum                            200.8,    148.2,    118.3,             release-1
+                                                             241.8     183.4     151.2
+Published bank latency against the flat figure, worst        4.3                 1.1       15       release-1
 ===========================================================  ========  ========  ========  =======  ============
 
-The bank latency is the published one, written from the routed bank of bank-route-2 with the bank's own derates, as
+The bank latency is the published one, written from the routed bank of release-1 with the bank's own derates, as
 late arrivals. The flat figures of all four instances lie within the worst difference above (at SS ``u_bank3``
-with 209.4, 246.7 and 216.6 ps).
+with 205.1, 246.1 and 213.9 ps). The flat skew misses its limit at SS by 0.8 ps. Its extremes are the dispatch
+register of lane 2 (321.2 ps nominal), which hangs one trunk net above the spine's other registers for the
+``dsp_`` budget, and the macros of ``u_bank1`` (422.0 ps), whose clock pin the top tree reaches 20 to 30 ps after
+the other banks' pins.
 
 No source latency is set: clock arrivals count from the edge at the ``clk`` port, driven by a BUFx4. Every port
 budget of section Port budgets counts from the clock arrival at the register nearest the mean register arrival, as
@@ -209,32 +211,30 @@ Port budgets
 
 Ports are driven by a BUFx2 (clocks by a BUFx4) and outputs load 4 fF. Minimum delays are 0 ps. Margins are the
 worst slack of any path from or to the group, timed flat on the netlists and extracted parasitics of both levels in
-``func`` (top-route-2 and bank-route-2 layouts, own-checks-2 flat setup).
+``func`` (release-1 layouts).
 
 =================  ====  ============================  ==========  ==========  ==========
 Group              Dir   Budget                        Setup, SS   Hold, SS    Hold, FF
 =================  ====  ============================  ==========  ==========  ==========
-``dsp_``           in    530 ps after ``clk``          149.8       44.0        11.0
-``fl_``            in    530 ps after ``clk``          -1.2        62.4        25.1
-``ld_``            in    590 ps after ``clk``          255.5       75.9        16.6
-``crd_count``      out   470 ps before the next clk    527.1       102.4       55.1
-``iss_``           out   470 ps before the next clk    458.3       67.5        21.9
-``wk_``            out   470 ps before the next clk    292.4       149.9       78.2
-``apb_`` inputs    in    5 ns after ``pclk``           4,649.9     38.2        13.1
-``apb_`` outputs   out   5 ns before ``pclk``          4,752.7     91.2        44.0
-``scan_in``        in    half the period of its clock  183.5       36.5        10.9
-``scan_out``       out   half the period of its clock  217.3       89.8        36.7
-``rst_n``          in    at most 1.176 ns of wire      1,167.0     n/a         n/a
-``presetn``        in    at most 1.176 ns of wire      1,169.6     n/a         n/a
+``dsp_``           in    530 ps after ``clk``          117.4       20.2        15.3
+``fl_``            in    530 ps after ``clk``          12.3        79.9        28.7
+``ld_``            in    590 ps after ``clk``          255.9       94.6        25.5
+``crd_count``      out   470 ps before the next clk    526.5       105.4       57.9
+``iss_``           out   470 ps before the next clk    454.3       63.2        16.3
+``wk_``            out   470 ps before the next clk    282.4       155.4       81.5
+``apb_`` inputs    in    5 ns after ``pclk``           4,652.8     43.2        14.8
+``apb_`` outputs   out   5 ns before ``pclk``          4,743.6     90.9        43.3
+``scan_in``        in    half the period of its clock  188.0       28.0        12.8
+``scan_out``       out   half the period of its clock  207.2       91.3        31.4
+``rst_n``          in    at most 1.176 ns of wire      1,167.1     n/a         n/a
+``presetn``        in    at most 1.176 ns of wire      1,171.9     n/a         n/a
 =================  ====  ============================  ==========  ==========  ==========
 
-Margins are in ps. ``scan_en`` has no path in ``func``, where it is held at 0. Every group meets hold at both
-corners. The one miss is the setup of ``fl_rob[6]`` into the drop register of dispatch lane 1, at -1.2 ps and
--1.8 ps in all over two endpoints. The flush index passes two hold buffers, then an INVx2 that drives 20 fF with
-160 ps of slew, and the lane's drop logic. The top's own sign-off times the same path at +4.3 ps, because an input
-delay counts from the register whose clock arrival is nearest the mean. In sign-off that register is one of the
-spine's (363.3 ps at SS), while flat it is taken over every register of the strip, the banks' included, and is
-later (397.1 ps). The miss is an open item of the strip.
+Margins are in ps. ``scan_en`` has no path in ``func``, where it is held at 0. Every group meets setup and hold
+at both corners. The input delay of a port counts from the register whose clock arrival is nearest the mean. In
+sign-off that register is one of the spine's, while flat timing takes the mean over every register of the strip,
+the banks' included, which comes later. The top therefore repairs setup to 10 ps, and ``fl_``, which missed by
+1.2 ps flat on the second pass, keeps 12.3 ps.
 
 Bank port budgets
 ^^^^^^^^^^^^^^^^^
@@ -242,40 +242,42 @@ Bank port budgets
 Each bank is hardened against the port budgets of the Bauxite-IQ specification, section Timing across the boundary.
 An input budget is the time at which the data may arrive at the bank pin, and an output budget the time by which the
 bank must present it there, both counted from the bank's mean register clock. The table sets them against the
-strip timed flat at SS in ``func``, on the routed netlists and parasitics of both levels (top-route-2 and
-bank-route-2 layouts, own-checks-2 flat setup).
+strip timed flat at SS in ``func``, on the routed netlists and parasitics of both levels (release-1,
+``scripts/boundary_budgets.tcl``).
 
-============================  ====  ====  ======  =======  ========  ========  ========  =======  ========
-Group                         Dir   Pins  Budget  Arrival  Required  Driver    Receiver  Slack    Hold, FF
-============================  ====  ====  ======  =======  ========  ========  ========  =======  ========
-``wr_`` but the payload       in    41    826     819.7    764.8     6.3       -61.2     45.5     88.5
-``wr_payload``                in    92    600     588.7    708.7     11.3      108.7     126.9    95.7
-``gnt_valid``                 in    2     826     646.8    809.1     179.2     -16.9     166.2    95.9
-``tag_near_``                 in    36    826     778.8    769.0     47.2      -57.0     22.1     112.0
-``tag_far_``                  in    36    300     471.8    566.8     -171.8    266.8     166.6    149.7
-``fl_``, ``en``, ``rst_n``    in    12    300     304.5    279.3     -4.5      -20.7     36.4     65.6
-``nom_``                      out   46    480     479.6    609.9     0.4       129.9     144.5    30.2
-``rd_``                       out   216   450     352.5    732.1     97.5      282.1     403.0    55.1
-``fr_count``, ``occ_count``   out   12    300     226.6    666.4     73.4      366.4     486.6    32.9
-============================  ====  ====  ======  =======  ========  ========  ========  =======  ========
+============================  ====  ====  ======  =======  ========  ========  ========  =======
+Group                         Dir   Pins  Budget  Arrival  Required  Driver    Receiver  Slack
+============================  ====  ====  ======  =======  ========  ========  ========  =======
+``tag_near_`` tags            in    32    776     738.7    750.5     37.3      -25.5     39.0
+``tag_near_`` valid bits      in    4     796     763.1    779.3     32.9      -16.7     38.4
+``wr_src``, ``wr_valid``      in    19    776     712.3    761.7     63.7      -14.3     129.5
+``wr_`` of the rest           in    22    826     818.7    826.8     7.3       0.8       31.5
+``wr_payload``                in    92    600     551.3    630.1     48.7      30.1      110.4
+``gnt_valid``                 in    2     826     624.9    804.2     201.1     -21.8     209.2
+registered in the spine       in    48    300     468.7    312.9     -168.7    12.9      43.1
+``nom_``                      out   46    500     486.5    598.3     13.5      98.3      149.6
+``rd_``                       out   216   450     347.4    764.0     102.6     314.0     447.0
+``fr_count``, ``occ_count``   out   12    300     249.1    660.5     50.9      360.5     494.2
+============================  ====  ====  ======  =======  ========  ========  ========  =======
 
 All figures are in ps, and pins are counted for one bank. Budget, arrival and required time are times at the pin
 after the bank's mean register clock: the port delay for an input, and the period less the output delay for an
 output. Arrival is the latest and the required time the earliest over the four banks, read at the first cell inside
 the bank on the pin's net for an input and at the bank's driver for an output. Driver is the margin of the driving
 side, the spine for an input and the bank for an output (budget less arrival), and Receiver that of the receiving
-side (required time less budget). Slack is the worst setup slack through the group at SS, and Hold the worst hold
-slack at FF. The budgets of the specification's row for far tags, flush, reset and enable are shown in two rows.
+side (required time less budget). Slack is the worst setup slack through the group at SS. The row registered in
+the spine holds ``tag_far_``, ``fl_``, ``en`` and ``rst_n``. Hold at FF is in the flat table of run release-1.
 Arrival and required time are read from the timer at each pin and its two transitions, and the required time is
 their sum with the pin's slack.
 
-The spine's registers are clocked before those of every bank (390.0 ps against 392.6, 407.1, 402.2 and
-391.5 ps for banks 0 to 3 at SS, mean late arrivals from the ``clk`` port). That offset of 1.5 to 17.1 ps comes off
-every arrival that the spine launches and off every required time of a bank output. Every group closes flat, but
-not every side keeps its share. The far tags leave spine registers and reach the banks 172 ps after their 300 ps
-budget, which the banks absorb, and the banks need the near tags and the rest of the write 57 and 61 ps before their
-826 ps budget, which the spine gives. The worst boundary path of the strip is a near tag into a ready flop of bank
-0, launched from the merge's slot valid register, at 22.1 ps.
+The spine's registers are clocked at 387.9 ps (SS, mean late arrival from the ``clk`` port), before those of
+banks 0 to 3 at 392.3, 421.8, 401.2 and 391.5 ps. ``u_bank1`` is clocked 30 ps after the others, which comes off
+every arrival that the spine launches into it and off every required time of its outputs. Every group closes flat,
+and the spine keeps every input share but that of the far tags, which leave spine registers and reach the banks
+169 ps after their 300 ps budget, which the banks absorb. Flat, the banks need their compare inputs 14 to 26 ps
+before the budget, because the required time at the first cell inside the bank carries the derate of the top's
+tree and the later clock of the capturing flop, which the bank's own constraints leave out. The worst boundary
+path of the strip goes into a flop of ``u_bank0`` at 31.5 ps.
 
 Views
 -----
@@ -310,11 +312,8 @@ The views leave out the following.
 * The bank's Liberty view is a timing model of its boundary paths, written from the routed bank and its parasitics,
   one corner to a session, with the bank's clock latency as clock-tree arcs. Every arc is measured under the bank's
   own derates, early and late, over a range of input slews and output loads. Timed against the flat strip on the
-  first pass's layouts (``scripts/view_compare.sh``), all but one of 128 rows of bank, pin group, corner and check
-  agree within 2.7 ps. The exception is the payload read of bank 0 at FF, where the view is 17.8 ps kinder. The
-  comparison has not been run on the layouts of the second pass. The flat figure is the one of record. On those
-  layouts the top's own sign-off finds +4.3 ps at SS and the flat timing -1.2 ps, on the same ``fl_rob[6]`` path,
-  for the budget reference described in section Port budgets.
+  layouts of release-1 (``scripts/view_compare.sh``), none of the 128 rows of bank, pin group, corner and check
+  differs by more than 10 ps. The flat figure is the one of record.
 * The bank's LEF blocks M1 to M5 over the bank, with signal pins on M4 and supply pins on M5.
 * The strip has no LEF or Liberty view of its own yet. It is timed flat from the netlists and SPEF of both levels.
 * One extraction rule set serves every corner, since ASAP7 has one. Crosstalk is not analysed, and ASAP7 has no
@@ -324,8 +323,8 @@ The views leave out the following.
 Status
 ------
 
-The second pass is not signed off at either level. The misses and weaknesses that bear on integration are listed
-here, and every open miss is kept with its figure in the project's pending list.
+Both levels of release 1.0 are signed off. The misses and weaknesses that bear on integration are listed here, and
+the open miss is kept with its figure in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -334,24 +333,15 @@ here, and every open miss is kept with its figure in the project's pending list.
    * - Item
      - Figure
      - Run
-   * - Flat setup at SS, ``fl_rob[6]`` into the drop register of dispatch lane 1
-     - -1.2 ps, TNS -1.8 ps
-     - own-checks-2
-   * - Bank setup at SS, the dispatch-write bypass (``wr_src`` against the near tags, fanned out to every entry)
-     - -35.1 ps, 63 endpoints, TNS -1,228 ps
-     - bank-route-2
-   * - Bank setup at SS, nomination flops through the select to ``nom_dst``
-     - -4.7 ps, 2 endpoints
-     - bank-route-2
-   * - Bank hold at FF, with no room for the 4 to 6 ps by which flat timing finds a bank's inner hold worse
-     - +0.1 ps
-     - bank-route-2
-   * - Slew and capacitance at SS over the 320 ps and 23.04 fF limits
-     - 18 pins up to 425 ps, 1 pin at 23.4 fF
-     - top-route-2
-   * - ``scan_out[32]`` to ``scan_out[43]`` leave the spine's last chain flops without a port buffer
-     - 11 ports
-     - top-route-2
+   * - Flat skew at SS over every flop and macro clock pin, against 100 ps
+     - 100.8 ps
+     - release-1
+   * - Bank hold at FF, with 4 to 6 ps less in a bank timed flat than alone
+     - +5.3 ps alone, +6.7 ps as the strip's worst flat
+     - release-1
    * - Static IR drop of the top level when the M9 straps are fed at points every 21.6 um instead of along their length
      - 2.03% (VDD), 1.96% (VSS), on the first pass's layout
      - top-route-2 record
+   * - ``BANK_EN`` and the core reset-state synchronizers have no reset, so ``pclk`` must run while ``presetn`` is low
+     - n/a
+     - interface review

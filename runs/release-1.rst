@@ -78,6 +78,12 @@ still in the clone (the bank's two slack rows, and so the strip's level check)::
       fail pending/setup/func/SS: nothing fails under the pending row iq_bank:slack:setup/func/SS: remove the row
     SIGNOFF OPEN bauxite_iq (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
+The recorded figures and the pending list without those rows were committed (b51c580), and ``signoff run
+--release`` was then run at both levels on the same build from a checkout of that commit::
+
+    SIGNOFF PASS iq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bauxite_iq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The manifest of this build names commit 0f1da95 "with uncommitted changes": the bank's sign-off, run alongside
 the views, had already written runs/signoff.csv in the clone.
 

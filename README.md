@@ -14,8 +14,8 @@ The routed strip, signal layers M2 to M7 (release-1): banks 0 and 1, the 103.7 u
 routed bank is in `doc/images/iq_bank_route.png`.
 
 Release 1.0 is the layout of run release-1: `make signoff` from a clean checkout of commit 0f1da95, with the
-sign-off figures recorded at commit RELEASE_COMMIT. Both levels are routed to GDS with no routing, DRC or LVS
-violation. `signoff` passes every check at the bank and at the strip, and the release bars give RELEASE_VERDICT.
+sign-off figures recorded at commit b51c580. Both levels are routed to GDS with no routing, DRC or LVS violation,
+and `signoff run --release` gives SIGNOFF PASS at both levels.
 Of the project's own checks on the final layouts, flat timing closes setup and hold at SS and FF in both modes on
 every bank-to-spine and spine-to-bank path, and the one miss is the flat clock skew at SS, 100.8 ps against 100 ps.
 It is listed in `signoff/pending` with its cause.
@@ -69,8 +69,8 @@ synchronizers have no reset and need `pclk` running during reset.
 | Item | Value |
 |---|---|
 | Commit of the build | 0f1da95 (`make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1`, clean clone, 123 min) |
-| Commit of release 1.0 | RELEASE_COMMIT (the recorded figures, records and documents) |
-| Sign-off | RELEASE_SIGNOFF |
+| Commit of release 1.0 | b51c580 (the recorded figures, records and pending list; later commits add documents only) |
+| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), SIGNOFF PASS bauxite_iq (30 passed) |
 | Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS, netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` |
 
 `make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
