@@ -2,7 +2,9 @@ Bauxite-IQ design review
 ========================
 
 Each row is a case, worked step by step through the plan of Bauxite-IQ before design work, in which the plan
-failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interface now carry.
+failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interface now carry. Rows 16 to 21 come
+from a later review of the split bank budgets, given only the requirements and the specification. Rows marked open
+are not yet fixed.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +135,50 @@ failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interf
        and keeps the even split. Release-1 signs the bank off at +3.9 ps, and the strip closes flat with the spine
        inside every new share.
      - release-1 (bank sign-off, flat timing and the budget report)
+   * - 16
+     - The port delays pair to the full period (776 + 400, 796 + 380) and keep nothing for the roughly 40 ps of
+       clock derate beyond the common point, the latency error or skew. Flat on release-1 the bank needs the near
+       tags 25.5 ps, their valid bits 16.7 ps and the sources 14.3 ps before their budgets. A spine 15 ps inside
+       776 ps, which the budgets accept, with the bank at its budget, gives -10.5 ps flat on the near tags.
+     - high, open
+     - Flat timing closes on release-1 (31.5 ps at the worst boundary path, 39.0 ps through the near tags) because
+       the latest spine pins and the most demanding bank pins differ. For the next pass the reserve is to be held
+       in the port constraints (a spine limit of 736, 756 and 736 ps on these rows, or an input uncertainty of
+       40 ps in the bank), and the budget report is to judge driver and receiver margins together.
+     - release-1 (budget report and flat timing)
+   * - 17
+     - The spine shares of the boundary table are not what the spine is held to. The spine's limit at a bank pin is
+       the port delay, so the near tags arrive at 738.7 ps against a 470 ps share and the "after skew" column (92.5
+       ps on the wakeup rows) is no floor on flat slack (39.0 ps on release-1).
+     - medium, open
+     - The table's spine column is to be restated as the time the spine is held to at the pin, with Left and After
+       skew recomputed from it.
+     - release-1 (budget report)
+   * - 18
+     - The row registered in the spine gives the bank 500 ps in the sum table, but its 300 ps input delay gives the
+       bank 876 ps. The far tags reach the banks at 468.7 ps over the inner bank against that 300 ps.
+     - medium, open
+     - ``tag_far_`` is to get a row of its own sized to the crossing (for example a 500 ps spine share, an 800 ps
+       input delay), with ``fl_``, ``en`` and ``rst_n`` kept at the share their delay gives. Flat timing closes these
+       pins with 43.1 ps on release-1.
+     - release-1 (budget report)
+   * - 19
+     - ``gnt_valid`` had no row in the sum table after the wakeup rows were split.
+     - low
+     - Row "Wakeup, grant" added (520 and 350 ps).
+     - specification, section Timing across the boundary
+   * - 20
+     - The dispatch payload row derated the macro's 50 ps of setup at 5%, not 10%.
+     - low
+     - Recomputed: 922.3 ps derated, 83.7 ps after skew.
+     - specification, section Timing across the boundary
+   * - 21
+     - The specification said that ``nom_`` missed "its 350 ps share", while its share was 480 ps, so the move to
+       500 ps could not be checked.
+     - low
+     - Corrected to the 480 ps share, missed by 4.7 ps at sign-off (bank-route-2); 500 ps gives 11.9 ps on the same
+       bank and 149.6 ps flat on release-1.
+     - bank-route-2, release-1
 
 Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named
 here that fails stays in the bench as a listed miss.

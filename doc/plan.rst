@@ -516,11 +516,12 @@ Path (cycle)                            Spine  Bank   Sum    Derated   Left   Af
 ======================================  =====  =====  =====  ========  =====  ==========
 Wakeup, near tags (S+1)                 470    400    870    913.5     192.5  92.5
 Wakeup, near-tag valid (S+1)            490    380    870    913.5     192.5  92.5
+Wakeup, grant (S+1)                     520    350    870    913.5     192.5  92.5
 Nomination (S)                          300    500    800    840.0     266.0  166.0
 Payload (S+3), macro 218 ps nominal     350    450    800    850.9     255.1  155.1
 Dispatch sources and valid (D+1)        400    400    800    840.0     266.0  166.0
 Dispatch write, the rest (D+1)          450    350    800    840.0     266.0  166.0
-Dispatch payload (D+1)                  300    576    876    919.8     186.2  86.2
+Dispatch payload (D+1)                  300    576    876    922.3     183.7  83.7
 Registered in the spine                 300    500    800    840.0     266.0  166.0
 Registered in the bank                  500    300    800    840.0     266.0  166.0
 ======================================  =====  =====  =====  ========  =====  ==========
@@ -531,14 +532,15 @@ and age flops, select and nomination mux, then the crossing, age compares and no
 payload row includes the macro's read at 218 ps, derated by 10% to 240 ps, with the rest at 5%. The last two rows
 cover paths that start at a register next to the boundary and need only a crossing on that side. The dispatch
 payload leaves the dispatch register through the lane steering alone. Its wider bank share makes room for the
-hold buffers in front of the macros, which need 50 ps of setup and 50 ps of hold at every corner (bank-cts-1). The last column
+hold buffers in front of the macros, which need 50 ps of setup and 50 ps of hold at every corner (bank-cts-1), and
+the macro's 50 ps of setup is derated by 10% like its read. The last column
 also takes off the full 100 ps flat skew, should it fall against the path, and the wakeup row then keeps 92 ps.
 
 The wakeup and dispatch rows were first split evenly at 350 ps for the bank. The routed strip showed that split to
 be wrong for the pins that meet in the ready bits' compares. Timed flat at SS (own-checks-2), the spine delivers the
 near tags 65 ps inside 826 ps, their valid bits 47 ps inside, and the dispatch sources and valid 91 ps inside, while
 the bank alone missed its 350 ps share by 35 ps on the dispatch-write bypass and by 32 ps on the near-tag compare,
-and the nomination outputs by 5 ps. Those pins therefore have shares of their own (400, 380 and 400 ps, and 500 ps
+and its 480 ps nomination share by 5 ps. Those pins therefore have shares of their own (400, 380 and 400 ps, and 500 ps
 for ``nom_``), and each row's sum is unchanged. On the routed bank of bank-route-2 the new budgets give 18.2 ps of
 slack on the near tags, 22.6 ps on the dispatch sources, 24.7 ps on the valid bits and 11.9 ps on ``nom_``, and the
 spine keeps at least 15 ps of each new share on the same strip. The rest of the dispatch write (``wr_port``, ``wr_lat``,

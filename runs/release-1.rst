@@ -4,7 +4,8 @@ release-1: both levels from a clean checkout, signed off
 ``make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1`` was run in a fresh clone of commit 7556308, with
 ``build/`` a link to an empty folder under /var/cache. It built the bank from synthesis to GDS, signed it off while
 its views and the strip were built, signed off the strip, and ran ``make own`` on the final layouts of both levels.
-The flow ran at eight threads for the bank, six for the top and fourteen for the top's detailed routing.
+The flow ran at eight threads for the bank, six for the top and fourteen for the top's detailed routing, and the
+whole run took 123 minutes of wall time on the 15-core build machine, while other jobs shared it.
 
 What changed since the second pass
 ----------------------------------

@@ -58,7 +58,9 @@ Closed in this release: the wakeup setup miss of the bank (budgets split at the 
 hold, the strip's slew, capacitance and `scan_out` port buffers, and the flat setup miss on `fl_rob`. Open: the
 flat skew at SS (0.8 ps over), from the lane 2 dispatch register, which is clocked one trunk net early for the
 `dsp_` input budget, and from `u_bank1`, whose clock pin the top tree reaches 20 to 30 ps after the other banks'.
-Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid feeds the M9 straps at points every
+A review of the split budgets found that the bank's port delays keep no reserve for clock derate beyond the
+common point, so the budgets alone do not guarantee flat closure, and that the far tags' budget row is inconsistent
+(Bauxite-IQ design review, rows 16 to 18); flat timing closes on release-1 regardless. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid feeds the M9 straps at points every
 21.6 um instead of along their length (first-pass trial); bank mutant 97 survives but needs a reset shorter than
 the specified 36 cycles; the same bank RTL synthesized twice differed by 14 cells; a flush does not clear a
 tag-slot hold, so a younger latency-1 uop can lose two cycles (performance only); the `BANK_EN` and reset-state
