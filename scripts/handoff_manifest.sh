@@ -5,9 +5,11 @@ set -euo pipefail
 dir=$1
 run=$2
 
+# a sign-off run with --record rewrites runs/signoff.csv before the manifest is written, so changed files are named
 commit=$(git rev-parse HEAD)
-if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
-  commit="$commit with uncommitted changes"
+changed=$(git status --porcelain --untracked-files=no | awk '{print $NF}' | tr '\n' ' ' | sed 's/ $//')
+if [ -n "$changed" ]; then
+  commit="$commit with uncommitted changes to $changed"
 fi
 
 files=$(cd "$dir" && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort)

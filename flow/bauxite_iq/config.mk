@@ -70,6 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # scan: the spine's flops, 12 chains after the banks' 32, the APB clock's flops on a chain of their own;
 # all pins are placed by then, so the chains are stitched after the main global placement
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
+# the outer banks' outputs get a buffer in the outer channel before the placement's repair
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_crossing.tcl
+export TOP_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 12
 export SCAN_FIRST_CHAIN = 32

@@ -36,6 +36,9 @@ if {![regexp {^(\S+) setup (\S+) hold (\S+) hold_misses (\d+)$} $before -> befor
     || $before_corner ne $corner} {
   error "eco_check: cannot read the figures before the ECO, '$before'"
 }
+# both sides at the 0.01 ps that the figures file keeps, so that an unchanged database compares equal
+set setup [format %.2f $setup]
+set hold [format %.2f $hold]
 set failed 0
 if {$hold < $::env(ECO_CHECK_HOLD)} {
   puts [format "eco_check: FAIL %s hold %.2f ps after the ECO, below %s ps, %d endpoints below zero" $corner $hold \

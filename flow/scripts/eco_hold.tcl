@@ -203,160 +203,97 @@ if {[env_var_exists_and_non_empty ECO_GRT_ARGS]} {
 global_route -end_incremental {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 report_slack estimated
 
-# Every other net that keeps its wires is held for the detailed route. Its shapes are copied as special wires, which
-# the router keeps as fixed metal, and its own wire is detached, with its guides set aside. A plain detailed_route on
-# the routed bank rerouted some two hundred nets across the die (224 in bank-eco-2), and the worst setup path lost
-# 0.74 ps through them. The router checks no corner spacing against special wires, so nets within a micron of the
-# guides of the nets to be routed stay free (bank-eco-3 left two such violations on M3 when all were held).
-set bin $dbu
-set near {}
+# nets that the repair left without wires, to be routed in detail; with none, as when the repair found nothing to
+# do, the routed wires stand and the router is not started (it stops on an empty guide set, DRT-0626)
+set to_route 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
-      for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
-        dict set near $x,$y 1
-      }
-    }
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+    incr to_route
   }
 }
-proc near_guides {net near bin} {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        if {[dict exists $near $x,$y]} {
-          return 1
+puts "eco_hold: $to_route nets to route in detail"
+if {$to_route} {
+  # Every other net that keeps its wires is held for the detailed route. Its shapes are copied as special wires, which
+  # the router keeps as fixed metal, and its own wire is detached, with its guides set aside. A plain detailed_route on
+  # the routed bank rerouted some two hundred nets across the die (224 in bank-eco-2), and the worst setup path lost
+  # 0.74 ps through them. The router checks no corner spacing against special wires, so nets within a micron of the
+  # guides of the nets to be routed stay free (bank-eco-3 left two such violations on M3 when all were held).
+  set bin $dbu
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
+        for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+          dict set near $x,$y 1
         }
       }
     }
   }
-  return 0
-}
-
-set paths [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set held {}
-set free 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[near_guides $net $near $bin]} {
-    incr free
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-    }
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  lappend held [list $net $wire $guides]
-}
-puts "eco_hold: [llength $held] nets held, $free left free beside the new routes"
-
-# The access points that the first route left in the database crash the router when it writes its own
-# (dbITerm::setAccessPoint), so they are dropped and found again.
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
-          $mpin clearPinAccess $index
+  proc near_guides {net near bin} {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+          if {[dict exists $near $x,$y]} {
+            return 1
+          }
         }
       }
     }
+    return 0
   }
-}
 
-# detailed route, with the flow's own options
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the repair did not
-# touch. The error carries no name, so the pin is read from this run's log, its net is released from the held set
-# with its wires, and the route starts again.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error "eco_hold: detailed_route stopped: $message"
-  }
-  set channel [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set released {}
-  foreach {match name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set name [string map {\\ {}} $name]
-      set iterm [$block findITerm $name]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held {}
+  set free 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_hold: the router names pin $name, which is on no net"
+    if {[near_guides $net $near $bin]} {
+      incr free
+      continue
     }
-    set net [$iterm getNet]
-    set index [lsearch -index 0 $held $net]
-    if {$index >= 0} {
-      $net destroySWires
-      $net clearSpecial
-      set guide_box [odb::new_Rect 0 0 0 0]
-      foreach guide [lindex $held $index 2] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-        $guide_box init $x1 $y1 $x2 $y2
-        set restored [odb::dbGuide_create $net $layer $via_layer $guide_box $congested]
-        $restored setIsJumper $jumper
-        $restored setIsConnectedToTerm $to_term
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
       }
-      set held [lreplace $held $index $index]
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
     }
-    lappend released [$net getName]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $guides]
   }
-  if {![llength $released]} {
-    error "eco_hold: detailed_route stopped on DRT-1231 and the log names no pin"
-  }
-  puts "eco_hold: route $attempt stopped on DRT-1231, nets released: [lsort -unique $released]"
+  puts "eco_hold: [llength $held] nets held, $free left free beside the new routes"
+
+  # The access points that the first route left in the database crash the router when it writes its own
+  # (dbITerm::setAccessPoint), so they are dropped and found again.
   foreach access_point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $access_point
   }
@@ -371,23 +308,98 @@ for {set attempt 0} {1} {incr attempt} {
       }
     }
   }
-}
 
-# held nets back as they were
-set box [odb::new_Rect 0 0 0 0]
-foreach entry $held {
-  lassign $entry net wire guides
-  $net destroySWires
-  $net clearSpecial
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-    $box init $x1 $y1 $x2 $y2
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $to_term
+  # detailed route, with the flow's own options
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the repair did not
+  # touch. The error carries no name, so the pin is read from this run's log, its net is released from the held set
+  # with its wires, and the route starts again.
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error "eco_hold: detailed_route stopped: $message"
+    }
+    set channel [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set released {}
+    foreach {match name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set iterm [$block findITerm $name]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_hold: the router names pin $name, which is on no net"
+      }
+      set net [$iterm getNet]
+      set index [lsearch -index 0 $held $net]
+      if {$index >= 0} {
+        $net destroySWires
+        $net clearSpecial
+        set guide_box [odb::new_Rect 0 0 0 0]
+        foreach guide [lindex $held $index 2] {
+          lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+          $guide_box init $x1 $y1 $x2 $y2
+          set restored [odb::dbGuide_create $net $layer $via_layer $guide_box $congested]
+          $restored setIsJumper $jumper
+          $restored setIsConnectedToTerm $to_term
+        }
+        set held [lreplace $held $index $index]
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend released [$net getName]
+    }
+    if {![llength $released]} {
+      error "eco_hold: detailed_route stopped on DRT-1231 and the log names no pin"
+    }
+    puts "eco_hold: route $attempt stopped on DRT-1231, nets released: [lsort -unique $released]"
+    foreach access_point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
+    }
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        foreach mterm [$master getMTerms] {
+          foreach mpin [$mterm getMPins] {
+            for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
+              $mpin clearPinAccess $index
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # held nets back as they were
+  set box [odb::new_Rect 0 0 0 0]
+  foreach entry $held {
+    lassign $entry net wire guides
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      $box init $x1 $y1 $x2 $y2
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
   }
 }
+
 if {![design_is_routed]} {
   error "eco_hold: nets are left unrouted"
 }

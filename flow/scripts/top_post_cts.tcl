@@ -70,6 +70,158 @@ proc upward {net} {
   return $path
 }
 
+# The tree builder clusters the banks' clock pins with the spine's sinks by place, so one leaf buffer in an outer
+# channel drove both its outer bank's pin and, across the inner bank, the inner bank's pin on the spine side
+# (release-1: u_bank1's pin 27 ps after u_bank0's at the slow corner, which set the flat skew). Each bank pin more
+# than half a delay buffer later than the mean of the other bank pins is therefore driven by buffers of its own,
+# placed beside the pin and fed from a net above its driver: the net, and the number of buffers in series, that
+# bring its arrival nearest that mean.
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+proc bank_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set found [$inst getName] [get_pins "[$inst getName]/clk"]
+    }
+  }
+  return $found
+}
+# a buffer of the driver's master beside a bank's clk pin, on the side away from the bank
+proc pin_buffer {bank master name input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set iterm [[$block findInst $bank] findITerm clk]
+  set box [[$block findInst $bank] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set margin 1000
+  if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+    set x [expr {[$box xMax] + $margin}]
+  } else {
+    set x [expr {[$box xMin] - $margin - [$master getWidth]}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $input
+    } elseif {[$term isOutputSignal]} {
+      $term connect $output
+    }
+  }
+  return $inst
+}
+# one buffer more at the pin end of a bank pin's own chain, or one less
+proc add_buffer {bank master serial} {
+  upvar chain chain iterm iterm
+  set last [lindex $chain end]
+  set net [odb::dbNet_create [ord::get_db_block] bankclknet_${serial}_[llength $chain]]
+  $net setSigType CLOCK
+  $iterm disconnect
+  lappend chain [pin_buffer $bank $master bankclkbuf_${serial}_[llength $chain] [output_net $last] $net]
+  $iterm connect $net
+}
+proc drop_buffer {} {
+  upvar chain chain iterm iterm
+  set last [lindex $chain end]
+  set output [output_net $last]
+  set input [[$last findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  $iterm connect $input
+  set chain [lrange $chain 0 end-1]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set bank_pins [bank_clock_pins]
+if {[dict size $bank_pins] != 4} {
+  error "top_post_cts: [dict size $bank_pins] bank clock pins, 4 expected"
+}
+set pin_times {}
+dict for {bank pin} $bank_pins {
+  dict set pin_times $bank [pin_arrival $pin]
+}
+puts "top_post_cts: bank clock pins at [join [lmap {bank time} $pin_times {format "%s %.1f" $bank $time}] {, }] ps"
+# a step is the smallest delay of the bank pins' drivers, from input pin to output, the finest that a buffer gives
+set steps {}
+dict for {bank pin} $bank_pins {
+  set source [driver [[[$block findInst $bank] findITerm clk] getNet]]
+  lappend steps [expr {[pin_arrival [get_pins "[$source getName]/[[[output_iterm $source] getMTerm] getName]"]] - \
+    [pin_arrival [get_pins "[$source getName]/A"]]}]
+}
+set step [tcl::mathfunc::min {*}$steps]
+set serial 0
+dict for {bank pin} $bank_pins {
+  set others [lmap {name time} $pin_times {expr {$name eq $bank ? [continue] : $time}}]
+  set target [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+  set iterm [[$block findInst $bank] findITerm clk]
+  set source [driver [$iterm getNet]]
+  set master [$source getMaster]
+  puts [format "top_post_cts: %s clk %.1f ps, %.1f ps after the other banks' mean, a step %.1f ps" $bank \
+    [dict get $pin_times $bank] [expr {[dict get $pin_times $bank] - $target}] $step]
+  if {[dict get $pin_times $bank] - $target <= $step / 2} {
+    continue
+  }
+  # candidate feeds: the driver's input net and the nets above it
+  set best {}
+  foreach entry [upward [[$source findITerm A] getNet]] {
+    lassign $entry feed_time feed
+    # buffers in series that bring the pin nearest the target, estimated at one step each and the wire kept
+    set count [expr {max(1, round(($target - $feed_time) / $step))}]
+    set estimate [expr {$feed_time + $count * $step}]
+    if {![llength $best] || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $estimate $feed $count]
+    }
+  }
+  lassign $best estimate feed count
+  $iterm disconnect
+  set chain {}
+  set input $feed
+  for {set index 0} {$index < $count} {incr index} {
+    set net [odb::dbNet_create $block bankclknet_${serial}_$index]
+    $net setSigType CLOCK
+    lappend chain [pin_buffer $bank $master bankclkbuf_${serial}_$index $input $net]
+    set input $net
+  }
+  $iterm connect $input
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set reached [pin_arrival $pin]
+  # the wire can make the estimate miss: one buffer more or one less while that brings the pin nearer the target
+  while {1} {
+    if {$reached < $target - $step / 2} {
+      add_buffer $bank $master $serial
+      set undo drop_buffer
+    } elseif {$reached > $target + $step / 2 && [llength $chain] > 1} {
+      drop_buffer
+      set undo [list add_buffer $bank $master $serial]
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set previous $reached
+    set reached [pin_arrival $pin]
+    if {abs($reached - $target) >= abs($previous - $target)} {
+      {*}$undo
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set reached [pin_arrival $pin]
+      break
+    }
+  }
+  dict set pin_times $bank $reached
+  puts [format "top_post_cts: %s clk fed from %s through %d buffers of its own, %.1f ps (target %.1f ps)" \
+    $bank [$feed getName] [llength $chain] $reached $target]
+  incr serial
+}
+
 # The tree builder gives each clock gate's branch and the ungated registers a delay chain of their own from near
 # the root, so registers on different branches share almost no clock path and each hold check between them pays
 # the full derate. The spine's chains are therefore merged into one trunk, the chain that stays longest on a bank's

@@ -27,7 +27,21 @@ expect_failure() {
 }
 
 misses=0
-expect_failure unrepaired "eco_check: FAIL fast hold" "$@" BANK_ECO_CHECKED=$results/base || misses=$((misses + 1))
+skipped=0
+# The unrepaired routed bank is a bad input only while it has a hold miss at the fast corner, as bank-route-2 had;
+# the release-1 bank has none, so the case is then skipped and said to be.
+before=$root/$build/iq_bank/orfs/reports/asap7/iq_bank/eco/eco_before_fast.txt
+if [ ! -r "$before" ]; then
+  echo "eco case unrepaired: cannot run, $before is missing (run make do-bank-eco-before)"
+  misses=$((misses + 1))
+elif grep -q "hold_misses 0$" "$before"; then
+  echo "eco case unrepaired: skipped, the routed bank has no hold miss at the fast corner ($(cat "$before"))"
+  skipped=$((skipped + 1))
+else
+  expect_failure unrepaired "eco_check: FAIL fast hold" "$@" BANK_ECO_CHECKED=$results/base || misses=$((misses + 1))
+fi
+# an ECO that must gain 1 ps of setup, which an unchanged database does not
+expect_failure setup_loss "eco_check: FAIL .* setup" "$@" ECO_SETUP_LOSS=-1 || misses=$((misses + 1))
 expect_failure margin "eco_check: FAIL .* hold .* below 500 ps" "$@" ECO_CHECK_HOLD=500 || misses=$((misses + 1))
 expect_failure missing "eco_check: ECO_CHECK_ODB .* cannot be read" "$@" BANK_ECO_CHECKED=$out/missing ||
   misses=$((misses + 1))
@@ -36,4 +50,8 @@ if [ $misses -gt 0 ]; then
   echo "eco cases: $misses misses"
   exit 1
 fi
-echo "eco cases: every bad input fails"
+if [ $skipped -gt 0 ]; then
+  echo "eco cases: every bad input that was run fails, $skipped skipped"
+else
+  echo "eco cases: every bad input fails"
+fi
