@@ -248,7 +248,12 @@ Clocking
 ``clk`` enters at the middle of the south edge. The top tree runs north up the centre of the spine to mid-height,
 then west and east to the four bank clock pins, which sit at mid-height of each bank's spine-facing edge. The
 branches to the outer banks cross the inner banks on M6 and are buffered in the outer channels. The top tree
-balances each bank clock pin, plus the bank's published latency, against the spine's own flops.
+balances each bank clock pin, plus the bank's published latency, against the spine's own flops. The tree builder
+clusters the bank pins with nearby sinks, and on release-1 it drove an inner bank's pin from a buffer in the outer
+channel, across that bank, 27 ps after the other pins; that set the flat skew at 100.8 ps. Buffers of its own for
+each late bank pin, balanced at the tree step, met the skew in one trial and missed it in another, since the clock
+nets that cross the inner banks detour after routing (run top-route-3); that balance is a flow setting, off by
+default.
 
 Each bank has one tree, from its ``clk`` pin through the bank's root clock gate to its flops and its macro clock
 pins. The macros' ``rclk`` and ``wclk`` are sinks of the register tree and are balanced with the flops beside them,
@@ -343,9 +348,12 @@ data crosses the bank from the north macros to the south pins within its payload
 Spine. Dispatch and APB sit to the north, merge and tags in the middle and the issue crossbar and issue-port
 registers to the south.
 
-Channels. The outer channels hold one repeater for each signal net of the outer bank, the clock buffers of its
-branch and a tap cell at each end of every row, placed by the floorplan script. A soft blockage keeps the spine's
-logic out of them during global placement.
+Channels. The outer channels hold the clock buffers of the outer bank's branch, the placement repair's buffers on
+the nets that cross the inner bank, and a tap cell at each end of every row. A soft blockage keeps the spine's logic
+out of them during global placement. A repeater for each output of the outer bank, beside its pin, was tried (run
+top-route-3): the repair otherwise buffers such a net along the wire over the inner bank, legalization moves the
+buffer to the spine side, and the bank's own output then drives the whole crossing. It is a flow setting, off by
+default, because it changed the placement and with it the clock.
 
 Top pins. Top-level pins sit over the spine only, on M3, M5 and M7, so that M6 over the inner banks is left to the
 outer banks' nets and the supply via stacks. Dispatch, flush, credits, wakeup export, APB, ``rst_n``, ``pclk`` and
@@ -465,10 +473,11 @@ it.
 Channel widths
 ^^^^^^^^^^^^^^
 
-An outer channel holds one BUFx2 repeater (0.073 um²) for each of the outer bank's 510 signal nets, 37.2 um², a tap
-cell at each end of its 267 rows, 15.6 um², and four clock buffers, 0.4 um². With 25% added for upsizing and hold
-buffers this is 66.4 um², which at 50% density over the 72.09 um height needs a band 1.84 um wide. A 1.08 um
-keep-out from each bank edge leaves room to reach the bank pins, so the channel needs 1.84 + 2 x 1.08 = 4.0 um.
+An outer channel is sized for one BUFx6f repeater (0.146 um²) for each output of the outer bank that runs to the
+spine, 248 for bank 0 and 239 for bank 3 (run top-route-3), at most 36.2 um², a tap cell at each end of its 267
+rows, 15.6 um², and four clock buffers, 0.4 um². With 25% added for upsizing, the repair's buffers on the inputs and
+hold buffers this is 65.3 um², which at 50% density over the 72.09 um height needs a band 1.81 um wide. A 1.08 um
+keep-out from each bank edge leaves room to reach the bank pins, so the channel needs 1.81 + 2 x 1.08 = 4.0 um.
 The layout uses 8.0 um (run top-place-1), which leaves room for the outer bank's clock buffers and for the
 repeaters of the dispatch payload nets, whose slew misses at placement show that they need more than one buffer.
 

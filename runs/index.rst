@@ -21,4 +21,6 @@ own-checks-2     both        own checks       -1 flat    -2         +8    n/a   
 release-1        iq_bank     GDS, sign-off    +4         0          +5    0           0    2250 (sign-off)
 release-1        bauxite_iq  GDS, sign-off    +24        0          +7    0           0    spine 3036
 release-1        both        own checks       +12 flat   0          +7    n/a         n/a  skew 100.8 ps at SS
+top-route-3      bauxite_iq  GDS, flat check  +16 flat   0          +6    0           0    trial 1: skew 79.9, one slew miss
+top-route-3      bauxite_iq  GDS, flat check  +23 flat   0          -3    0           0    trial 2: skew 101.0 ps at SS
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

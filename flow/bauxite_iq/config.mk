@@ -70,9 +70,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # scan: the spine's flops, 12 chains after the banks' 32, the APB clock's flops on a chain of their own;
 # all pins are placed by then, so the chains are stitched after the main global placement
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
-# the outer banks' outputs get a buffer in the outer channel before the placement's repair
+# trials of run top-route-3, off by default: the outer banks' outputs buffered in the outer channel before the
+# placement's repair (TOP_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L), and each late bank clock pin given buffers of its own
+# after the tree (TOP_BANK_PIN_BALANCE = 1)
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_crossing.tcl
-export TOP_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L
+export TOP_CROSSING_BUFFER ?=
+export TOP_BANK_PIN_BALANCE ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 12
 export SCAN_FIRST_CHAIN = 32

@@ -1,9 +1,15 @@
 # Each output of an outer bank runs to the spine over the inner bank, where no cell can stand. The placement's
 # repair put its buffer for such a net along the wire, and legalization then moved it to the spine side of the inner
-# bank, so the bank's own output drove the whole crossing (a routed trial: 338 ps of slew against 320 ps at the
-# buffer's input, rd_payload[150] of u_bank3). Every output net of an outer bank whose loads lie beyond the inner
-# bank therefore gets a buffer beside the pin, in the outer channel, before the placement's repair; the repair may
-# size it and buffer the rest of the wire.
+# bank, so the bank's own output drove the whole crossing (run top-route-3, run 1: 338 ps of slew against 320 ps at
+# the buffer's input, rd_payload[150] of u_bank3). With TOP_CROSSING_BUFFER set to a buffer cell, every output net
+# of an outer bank whose loads lie beyond the inner bank gets one beside the pin, in the outer channel, before the
+# placement's repair; the repair may size it and buffer the rest of the wire. It is off by default: in run 2 it
+# cured the slew but changed the placement, and the clock net across u_bank1 then detoured and made u_bank0's pin
+# late, so the flat skew rose to 101.0 ps and flat hold at FF fell to -2.7 ps.
+if {![info exists ::env(TOP_CROSSING_BUFFER)] || $::env(TOP_CROSSING_BUFFER) eq ""} {
+  puts "top_crossing: off (TOP_CROSSING_BUFFER is empty)"
+  return
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set banks {}

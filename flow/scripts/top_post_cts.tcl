@@ -72,10 +72,12 @@ proc upward {net} {
 
 # The tree builder clusters the banks' clock pins with the spine's sinks by place, so one leaf buffer in an outer
 # channel drove both its outer bank's pin and, across the inner bank, the inner bank's pin on the spine side
-# (release-1: u_bank1's pin 27 ps after u_bank0's at the slow corner, which set the flat skew). Each bank pin more
-# than half a delay buffer later than the mean of the other bank pins is therefore driven by buffers of its own,
-# placed beside the pin and fed from a net above its driver: the net, and the number of buffers in series, that
-# bring its arrival nearest that mean.
+# (release-1: u_bank1's pin 27 ps after u_bank0's at the slow corner, which set the flat skew). With
+# TOP_BANK_PIN_BALANCE = 1, each bank pin more than half a buffer later than the mean of the other bank pins is
+# driven by buffers of its own, placed beside the pin and fed from a net above its driver: the net, and the number
+# of buffers in series, that bring its arrival nearest that mean. The balance is judged on placement parasitics,
+# and the routed pins spread by 21 ps and 28 ps in the two trials of run top-route-3 (8 ps at the tree step), as the
+# crossing clock nets detour over the inner banks; so it is off by default.
 proc pin_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   return [expr {[$path arrival] * 1e12}]
@@ -137,89 +139,91 @@ proc drop_buffer {} {
   $iterm connect $input
   set chain [lrange $chain 0 end-1]
 }
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set bank_pins [bank_clock_pins]
-if {[dict size $bank_pins] != 4} {
-  error "top_post_cts: [dict size $bank_pins] bank clock pins, 4 expected"
-}
-set pin_times {}
-dict for {bank pin} $bank_pins {
-  dict set pin_times $bank [pin_arrival $pin]
-}
-puts "top_post_cts: bank clock pins at [join [lmap {bank time} $pin_times {format "%s %.1f" $bank $time}] {, }] ps"
-# a step is the smallest delay of the bank pins' drivers, from input pin to output, the finest that a buffer gives
-set steps {}
-dict for {bank pin} $bank_pins {
-  set source [driver [[[$block findInst $bank] findITerm clk] getNet]]
-  lappend steps [expr {[pin_arrival [get_pins "[$source getName]/[[[output_iterm $source] getMTerm] getName]"]] - \
-    [pin_arrival [get_pins "[$source getName]/A"]]}]
-}
-set step [tcl::mathfunc::min {*}$steps]
-set serial 0
-dict for {bank pin} $bank_pins {
-  set others [lmap {name time} $pin_times {expr {$name eq $bank ? [continue] : $time}}]
-  set target [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
-  set iterm [[$block findInst $bank] findITerm clk]
-  set source [driver [$iterm getNet]]
-  set master [$source getMaster]
-  puts [format "top_post_cts: %s clk %.1f ps, %.1f ps after the other banks' mean, a step %.1f ps" $bank \
-    [dict get $pin_times $bank] [expr {[dict get $pin_times $bank] - $target}] $step]
-  if {[dict get $pin_times $bank] - $target <= $step / 2} {
-    continue
-  }
-  # candidate feeds: the driver's input net and the nets above it
-  set best {}
-  foreach entry [upward [[$source findITerm A] getNet]] {
-    lassign $entry feed_time feed
-    # buffers in series that bring the pin nearest the target, estimated at one step each and the wire kept
-    set count [expr {max(1, round(($target - $feed_time) / $step))}]
-    set estimate [expr {$feed_time + $count * $step}]
-    if {![llength $best] || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $estimate $feed $count]
-    }
-  }
-  lassign $best estimate feed count
-  $iterm disconnect
-  set chain {}
-  set input $feed
-  for {set index 0} {$index < $count} {incr index} {
-    set net [odb::dbNet_create $block bankclknet_${serial}_$index]
-    $net setSigType CLOCK
-    lappend chain [pin_buffer $bank $master bankclkbuf_${serial}_$index $input $net]
-    set input $net
-  }
-  $iterm connect $input
+if {[info exists ::env(TOP_BANK_PIN_BALANCE)] && $::env(TOP_BANK_PIN_BALANCE)} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set reached [pin_arrival $pin]
-  # the wire can make the estimate miss: one buffer more or one less while that brings the pin nearer the target
-  while {1} {
-    if {$reached < $target - $step / 2} {
-      add_buffer $bank $master $serial
-      set undo drop_buffer
-    } elseif {$reached > $target + $step / 2 && [llength $chain] > 1} {
-      drop_buffer
-      set undo [list add_buffer $bank $master $serial]
-    } else {
-      break
+  set bank_pins [bank_clock_pins]
+  if {[dict size $bank_pins] != 4} {
+    error "top_post_cts: [dict size $bank_pins] bank clock pins, 4 expected"
+  }
+  set pin_times {}
+  dict for {bank pin} $bank_pins {
+    dict set pin_times $bank [pin_arrival $pin]
+  }
+  puts "top_post_cts: bank clock pins at [join [lmap {bank time} $pin_times {format "%s %.1f" $bank $time}] {, }] ps"
+  # a step is the smallest delay of the bank pins' drivers, from input pin to output, the finest that a buffer gives
+  set steps {}
+  dict for {bank pin} $bank_pins {
+    set source [driver [[[$block findInst $bank] findITerm clk] getNet]]
+    lappend steps [expr {[pin_arrival [get_pins "[$source getName]/[[[output_iterm $source] getMTerm] getName]"]] - \
+      [pin_arrival [get_pins "[$source getName]/A"]]}]
+  }
+  set step [tcl::mathfunc::min {*}$steps]
+  set serial 0
+  dict for {bank pin} $bank_pins {
+    set others [lmap {name time} $pin_times {expr {$name eq $bank ? [continue] : $time}}]
+    set target [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+    set iterm [[$block findInst $bank] findITerm clk]
+    set source [driver [$iterm getNet]]
+    set master [$source getMaster]
+    puts [format "top_post_cts: %s clk %.1f ps, %.1f ps after the other banks' mean, a step %.1f ps" $bank \
+      [dict get $pin_times $bank] [expr {[dict get $pin_times $bank] - $target}] $step]
+    if {[dict get $pin_times $bank] - $target <= $step / 2} {
+      continue
     }
+    # candidate feeds: the driver's input net and the nets above it
+    set best {}
+    foreach entry [upward [[$source findITerm A] getNet]] {
+      lassign $entry feed_time feed
+      # buffers in series that bring the pin nearest the target, estimated at one step each and the wire kept
+      set count [expr {max(1, round(($target - $feed_time) / $step))}]
+      set estimate [expr {$feed_time + $count * $step}]
+      if {![llength $best] || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $estimate $feed $count]
+      }
+    }
+    lassign $best estimate feed count
+    $iterm disconnect
+    set chain {}
+    set input $feed
+    for {set index 0} {$index < $count} {incr index} {
+      set net [odb::dbNet_create $block bankclknet_${serial}_$index]
+      $net setSigType CLOCK
+      lappend chain [pin_buffer $bank $master bankclkbuf_${serial}_$index $input $net]
+      set input $net
+    }
+    $iterm connect $input
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set previous $reached
     set reached [pin_arrival $pin]
-    if {abs($reached - $target) >= abs($previous - $target)} {
-      {*}$undo
+    # the wire can make the estimate miss: one buffer more or one less while that brings the pin nearer the target
+    while {1} {
+      if {$reached < $target - $step / 2} {
+        add_buffer $bank $master $serial
+        set undo drop_buffer
+      } elseif {$reached > $target + $step / 2 && [llength $chain] > 1} {
+        drop_buffer
+        set undo [list add_buffer $bank $master $serial]
+      } else {
+        break
+      }
       estimate_parasitics -placement
       sta::worst_slack_cmd max
+      set previous $reached
       set reached [pin_arrival $pin]
-      break
+      if {abs($reached - $target) >= abs($previous - $target)} {
+        {*}$undo
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set reached [pin_arrival $pin]
+        break
+      }
     }
+    dict set pin_times $bank $reached
+    puts [format "top_post_cts: %s clk fed from %s through %d buffers of its own, %.1f ps (target %.1f ps)" \
+      $bank [$feed getName] [llength $chain] $reached $target]
+    incr serial
   }
-  dict set pin_times $bank $reached
-  puts [format "top_post_cts: %s clk fed from %s through %d buffers of its own, %.1f ps (target %.1f ps)" \
-    $bank [$feed getName] [llength $chain] $reached $target]
-  incr serial
 }
 
 # The tree builder gives each clock gate's branch and the ungated registers a delay chain of their own from near

@@ -66,6 +66,19 @@ the specified 36 cycles; the same bank RTL synthesized twice differed by 14 cell
 tag-slot hold, so a younger latency-1 uop can lose two cycles (performance only); the `BANK_EN` and reset-state
 synchronizers have no reset and need `pclk` running during reset.
 
+## After release 1.0
+
+Run top-route-3 (`runs/top-route-3.rst`) holds two attempts at the flat skew, from the release-1 placement.
+Buffers of its own for the late `u_bank1` clock pin took the skew to 79.9 ps at SS (60.6 at FF), but that layout had
+one slew miss, a net from `u_bank3` whose repair buffer legalization had moved to the spine side of `u_bank2`.
+Repeaters for the outer banks' outputs in the outer channels cured the slew, but changed the placement: the clock
+net across `u_bank1` then detoured in routing, `u_bank0`'s pin came late, and flat timing read 101.0 ps of skew and
+-2.7 ps of hold at FF. Both are flow settings, off by default (`TOP_BANK_PIN_BALANCE`, `TOP_CROSSING_BUFFER`), so
+`make signoff` still builds the release-1 layout, and the skew stays pending. The balance was judged on placement
+parasitics, which put the four bank pins within 8 ps of each other where routing spread them by 28 ps; the next
+attempt is to balance them on global-route parasitics and give the two clock nets that cross the inner banks a
+route of their own.
+
 ## Release 1.0
 
 | Item | Value |
@@ -119,9 +132,12 @@ The shift mode of the flat check holds the scan flops' SE pins at the value that
 `make do-bank-eco` and `make do-top-eco` are the routed-database ECO stages (`flow/eco.mk`): hold repair on the
 extracted parasitics of each corner, at the top also the `scan_out` port buffers and slew and capacitance repair,
 then legalization of the new cells only, incremental global and detailed routing with the other nets held, and
-a gate on hold at every corner and on the setup lost. Release-1 needed neither. The top's stage ran to its end on
-the routed strip of a trial build of the same settings (7 new cells, routed with no violation in 23 minutes), and
-the bank's stage has not been run.
+a gate on hold at every corner and on the setup lost. Release-1 needed neither. The bank's stage ran on the
+release-1 bank and found nothing to repair; it then routes nothing and keeps the database as it was (run
+top-route-3). The top's stage ran to its end on the routed strip of a trial build (7 new cells, routed with no
+violation in 23 minutes), but on run 1 of top-route-3 it mended the one slew miss and left 7 new ones, up to 526 ps,
+behind its own buffers, and its gate failed on 0.22 ps of setup lost at FF: it is no remedy for a net that crosses
+a bank. Neither stage is part of `make signoff`.
 
 ## Layout
 
