@@ -64,7 +64,9 @@ common point, so the budgets alone do not guarantee flat closure, and that the f
 21.6 um instead of along their length (first-pass trial); bank mutant 97 survives but needs a reset shorter than
 the specified 36 cycles; the same bank RTL synthesized twice differed by 14 cells; a flush does not clear a
 tag-slot hold, so a younger latency-1 uop can lose two cycles (performance only); the `BANK_EN` and reset-state
-synchronizers have no reset and need `pclk` running during reset.
+synchronizers have no reset and need `pclk` running during reset. The release-1 manifest names its commit "with
+uncommitted changes" because the bank's `--record` run had rewritten `runs/signoff.csv` in the clone before the
+manifest was written; the manifest script now names the changed files.
 
 ## After release 1.0
 
