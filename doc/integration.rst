@@ -140,7 +140,7 @@ late arrivals. The flat figures of all four instances lie within the worst diffe
 with 205.1, 246.1 and 213.9 ps). The flat skew misses its limit at SS by 0.8 ps. Its extremes are the dispatch
 register of lane 2 (321.2 ps nominal), which hangs one trunk net above the spine's other registers for the
 ``dsp_`` budget, and the macros of ``u_bank1`` (422.0 ps), whose clock pin the top tree reaches 20 to 30 ps after
-the other banks' pins. Two attempts to balance the bank pins are recorded in run top-route-3; neither gave a layout
+the other banks' pins. Three attempts to balance the bank pins are recorded in run top-route-3; none gave a layout
 that meets every check, so release-1's tree stands.
 
 No source latency is set: clock arrivals count from the edge at the ``clk`` port, driven by a BUFx4. Every port

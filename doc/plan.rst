@@ -251,9 +251,9 @@ branches to the outer banks cross the inner banks on M6 and are buffered in the 
 balances each bank clock pin, plus the bank's published latency, against the spine's own flops. The tree builder
 clusters the bank pins with nearby sinks, and on release-1 it drove an inner bank's pin from a buffer in the outer
 channel, across that bank, 27 ps after the other pins; that set the flat skew at 100.8 ps. Buffers of its own for
-each late bank pin, balanced at the tree step, met the skew in one trial and missed it in another, since the clock
-nets that cross the inner banks detour after routing (run top-route-3); that balance is a flow setting, off by
-default.
+each late bank pin, balanced at the tree step, met the skew in two of three trials (run top-route-3) and missed it in
+the third, where the clock net across the inner bank detoured in routing; the two that met it left slew misses on
+nets that cross the inner banks. The balance is a flow setting, off by default.
 
 Each bank has one tree, from its ``clk`` pin through the bank's root clock gate to its flops and its macro clock
 pins. The macros' ``rclk`` and ``wclk`` are sinks of the register tree and are balanced with the flops beside them,

@@ -23,4 +23,5 @@ release-1        bauxite_iq  GDS, sign-off    +24        0          +7    0     
 release-1        both        own checks       +12 flat   0          +7    n/a         n/a  skew 100.8 ps at SS
 top-route-3      bauxite_iq  GDS, flat check  +16 flat   0          +6    0           0    trial 1: skew 79.9, one slew miss
 top-route-3      bauxite_iq  GDS, flat check  +23 flat   0          -3    0           0    trial 2: skew 101.0 ps at SS
+top-route-3      bauxite_iq  GDS, sign-off    +18 flat   0          +6    0           0    trial 3: skew 80.1, slew misses
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

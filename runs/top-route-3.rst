@@ -4,9 +4,10 @@ top-route-3: the flat skew, the crossing nets and the ECO stages
 Release-1 missed one of the project's own checks: the flat skew over every flop and macro clock pin was 100.8 ps at
 SS against 100 ps (83.5 ps at FF). This record holds the trials that found the cause and the fix, run from the
 release-1 build's placement with the bank of release-1 and its views unchanged, six threads a stage (run 1
-routed with eight threads, run 2 with six), from the flow of commit 0686577. Neither trial met every check, so both
-changes are flow settings that are off by default (``TOP_BANK_PIN_BALANCE = 1`` for run 1, and with
-``TOP_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L`` for run 2), and release-1 stays the layout of record. A clean-checkout
+routed with eight threads, run 2 with six, run 3 with twelve), from the flow of commits 0686577 and later. No trial met every check, so the
+changes are flow settings that are off by default (``TOP_BANK_PIN_BALANCE = 1`` for run 1; with
+``TOP_CROSSING_BUFFER = BUFx6f_ASAP7_75t_L`` for run 2; with ``TOP_CROSSING_REPAIR = 1`` for run 3), and release-1
+stays the layout of record. A clean-checkout
 run of 0686577 was started and stopped after its bank, once run 2 had shown the result.
 
 Cause
@@ -128,11 +129,51 @@ the lane 1 dispatch register at FF: with the lanes not hung higher, that registe
 register that the flat check takes as the input delay's reference (one in ``u_bank2``), and the spine as a whole
 came 18.6 ps after the banks at the tree step against 14.5 ps on release-1.
 
+Attempt 3: attempt 1, and a repair of the crossing outputs after global routing (``flow/scripts/top_post_grt.tcl``)
+-------------------------------------------------------------------------------------------------------------------
+
+Attempt 2 changed the placement, so run 3 keeps release-1's placement and attempt 1's tree (its tree database is
+bit for bit run 1's, sha1 9ba3565) and mends only the nets that need it, after global routing and its repairs: each
+net driven by a bank output whose slew at a load is over the flow's margined limit (224 ps, 30% under 320 ps) gets a
+BUFx6f beside the bank pin, outside the bank's halo, and the changed nets are routed again. The same eleven nets as
+in run 1 were found, five of ``u_bank0`` and six of ``u_bank3``, 226.8 to 350.2 ps (``u_bank3`` ``rd_payload[150]``);
+after the repair they read 80.5 to 104.3 ps at the new buffer and 62.5 to 142.9 ps after it. Detailed routing took
+ten iterations to zero violations (19.5 min on twelve threads). Sign-off was run on the strip with the release-1
+bank (``signoff run signoff/bauxite_iq.toml -j 8``, not recorded).
+
+==========================================  ===============  ===============
+Figure                                      release-1        run 3
+==========================================  ===============  ===============
+Flat skew, nominal, SS                      100.8            80.1
+Flat skew, nominal, FF                      83.5             61.3
+Flat insertion, largest late arrival, SS    454.1            428.4
+Flat insertion, largest late arrival, FF    303.6            277.2
+Flat setup, worst, SS func                  +12.3            +17.8
+Flat hold, worst, FF func                   +6.7             +5.6
+Bank pin arrivals, SS (u_bank0 to 3)        181.4, 208.5,    182.4, 174.8,
+                                            189.5, 177.7     184.3, 162.5
+Hold-buffer share, both levels              4.68%            4.72%
+Sign-off electrical, slew at SS             met              1 pin, 320.8 ps
+Sign-off electrical, slew at FF             met              11 pins, to 332.6 ps
+==========================================  ===============  ===============
+
+The flat checks pass in ``func`` at both corners, but sign-off's electrical check fails. At SS the one pin is
+``_20160_/Y``, an AO221x2 in the spine that drives ``u_bank3``'s ``wr_payload`` input straight across ``u_bank2``
+(117 um); it read 257.9 ps after global routing, so the flow's own repair had left it over its margined limit. This
+is the other direction of the crossing: 152 nets from the spine into bank inputs are over 224 ps after global
+routing, among them ``gnt_valid`` and the flush, where a buffer in series costs setup on the wakeup and flush
+budgets; that repair was written and counted but not run. At FF the eleven pins are loads of one 50-load select net
+of the dispatch steering (``net3979``), which release-1's repairs had kept within the limit.
+
 What this leaves
 ----------------
 
-The flat skew stays pending with its best figure on a layout that passes sign-off, 100.8 ps (release-1); run 1
-reached 79.9 ps on a layout with one slew miss. Two attempts are recorded here. The next one is to balance the bank
-pins on global-route parasitics, after the global route and before detailed routing, and to give the two clock
-nets that cross the inner banks a route of their own (a non-default rule on M7), so that the tree's balance
-survives routing; and to keep the repeaters of attempt 2 with it.
+Three attempts are recorded here, and none gives a layout that meets every check. The flat skew stays pending with
+its best figure on a layout that passes sign-off, 100.8 ps (release-1); attempts 1 and 3 reached 79.9 ps and 80.1 ps
+on layouts with slew misses. All three are flow settings, off by default (``TOP_BANK_PIN_BALANCE``,
+``TOP_CROSSING_BUFFER``, ``TOP_CROSSING_REPAIR``), and the default flow rebuilds release-1. What limits them: the
+clock and signal nets that cross the inner banks have no place for a buffer over the bank, their routed length is
+only known after routing, and each change to the tree or the crossing nets moves the repairs elsewhere. The next
+step is to size both directions of the crossing at the boundary itself, a stronger driver on each bank output and
+a repeater in the spine at the inner bank's edge for each net into an outer bank, so that no repair depends on
+where legalization can put a buffer, and then balance the bank pins on that layout.

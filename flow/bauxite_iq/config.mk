@@ -76,6 +76,12 @@ export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_crossing.tcl
 export TOP_CROSSING_BUFFER ?=
 export TOP_BANK_PIN_BALANCE ?= 0
+# trial of run top-route-3, off by default: after global routing, each bank output net still over the margined slew
+# limit gets a buffer beside its pin (TOP_CROSSING_REPAIR = 1); with the pin balance it met the flat skew, and sign-off
+# found slew misses on a spine net into u_bank3 and on a dispatch select net
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_post_grt.tcl
+export TOP_CROSSING_REPAIR ?= 0
+export TOP_CROSSING_REPAIR_BUFFER ?= BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 12
 export SCAN_FIRST_CHAIN = 32

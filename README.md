@@ -70,16 +70,20 @@ manifest was written; the manifest script now names the changed files.
 
 ## After release 1.0
 
-Run top-route-3 (`runs/top-route-3.rst`) holds two attempts at the flat skew, from the release-1 placement.
-Buffers of its own for the late `u_bank1` clock pin took the skew to 79.9 ps at SS (60.6 at FF), but that layout had
-one slew miss, a net from `u_bank3` whose repair buffer legalization had moved to the spine side of `u_bank2`.
-Repeaters for the outer banks' outputs in the outer channels cured the slew, but changed the placement: the clock
-net across `u_bank1` then detoured in routing, `u_bank0`'s pin came late, and flat timing read 101.0 ps of skew and
--2.7 ps of hold at FF. Both are flow settings, off by default (`TOP_BANK_PIN_BALANCE`, `TOP_CROSSING_BUFFER`), so
-`make signoff` still builds the release-1 layout, and the skew stays pending. The balance was judged on placement
-parasitics, which put the four bank pins within 8 ps of each other where routing spread them by 28 ps; the next
-attempt is to balance them on global-route parasitics and give the two clock nets that cross the inner banks a
-route of their own.
+Run top-route-3 (`runs/top-route-3.rst`) holds three attempts at the flat skew, each from the release-1 placement
+and bank, and none gives a layout that meets every check:
+
+| Attempt | Flat skew SS / FF (ps) | Flat setup SS, hold FF (ps) | What failed |
+|---|---|---|---|
+| 1: buffers of its own for the late `u_bank1` clock pin | 79.9 / 60.6 | +16.1, +5.7 | one slew miss, 338 ps, a `u_bank3` output whose repair buffer legalization had moved across `u_bank2` |
+| 2: 1, and a repeater in the outer channel for each outer-bank output | **101.0** / 82.7 | +23.2, **-2.7** | the changed placement made the clock net across `u_bank1` detour in routing, so `u_bank0`'s pin came late |
+| 3: 1, and a buffer beside the pin for each bank output over the slew margin after global routing | 80.1 / 61.3 | +17.8, +5.6 | sign-off slew: 1 pin at SS (320.8 ps, a spine net into `u_bank3`), 11 at FF (to 332.6 ps, a dispatch select net) |
+
+All three are flow settings, off by default (`TOP_BANK_PIN_BALANCE`, `TOP_CROSSING_BUFFER`, `TOP_CROSSING_REPAIR`),
+so `make signoff` still builds the release-1 layout (the default flow's tree database is bit for bit release-1's),
+and the skew stays pending with its best figure on a signed-off layout, 100.8 ps. What limits it is the nets that
+cross the inner banks, clock and signal, whose buffers have no place over a bank and whose routed length is known
+only after routing; the record names the next step.
 
 ## Release 1.0
 
