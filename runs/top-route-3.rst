@@ -157,7 +157,8 @@ Sign-off electrical, slew at SS             met              1 pin, 320.8 ps
 Sign-off electrical, slew at FF             met              11 pins, to 332.6 ps
 ==========================================  ===============  ===============
 
-The flat checks pass in ``func`` at both corners, but sign-off's electrical check fails. At SS the one pin is
+The flat checks pass at both corners in ``func`` and ``shift``. Sign-off gives SIGNOFF FAIL on one check: 29 pass,
+among them routing, DRC, LVS, IR drop, slack and the recorded figures, and electrical fails. At SS the one pin is
 ``_20160_/Y``, an AO221x2 in the spine that drives ``u_bank3``'s ``wr_payload`` input straight across ``u_bank2``
 (117 um); it read 257.9 ps after global routing, so the flow's own repair had left it over its margined limit. This
 is the other direction of the crossing: 152 nets from the spine into bank inputs are over 224 ps after global
