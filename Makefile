@@ -46,7 +46,7 @@ ci:
 
 # hand-off views of both levels, with the constraints of each mode resolved on the routed design; ASAP7 has one
 # extraction rule set, so one SPEF serves the slow and the fast corner
-BANK_FINAL := $(BUILD)/iq_bank/orfs/results/asap7/iq_bank/base
+BANK_FINAL := $(BUILD)/iq_bank/orfs/results/asap7/iq_bank/eco
 TOP_FINAL := $(BUILD)/bauxite_iq/results/asap7/bauxite_iq/base
 HANDOFF := $(BUILD)/handoff
 RUN_NAME ?= local

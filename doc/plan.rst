@@ -265,6 +265,25 @@ with no separate macro tree. The bank publishes in its Liberty view the latency 
 clock pins at each corner. The view is written from constraints without a driving cell on ``clk``, one corner to a
 session, so that the driving cell's delay is not counted into every arc.
 
+No dispatch lane is clocked early. On release-1 the lane 2 dispatch register hung one trunk net above the spine's
+other registers for its ``dsp_`` input hold; it took 22.8 ps of the flat skew at SS (100.8 ps, 78.0 ps without it)
+and 12.6 ps at FF, and bought no hold: its ``dsp_`` hold ended at +15.3 ps with 115 hold buffers, the other lanes
+at +16.0 to +19.8 ps with 270 to 358, about 15 um2 apart, while ``dsp_`` setup at SS keeps 117 to 185 ps
+(top-route-4). The ``dsp_`` hold is therefore met by data-path delay within the hold-buffer limit, and the lanes
+stay on the spine's balanced tree. Flat timing counts the core inputs from the register nearest the mean clock over
+the whole strip, a bank flop, which at FF is clocked 8 to 10 ps before the spine's own reference; the top's
+repairs therefore hold the core inputs (``dsp_``, ``fl_``, ``ld_``) to a minimum input delay 12 ps below the zero
+that sign-off uses.
+
+The payload macros' clock pins stay sinks of the bank's register tree. On release-1's bank they arrive 16.0 to
+32.4 ps after the mean of the bank's flops at SS, and 612 of the bank's 1,214 hold buffers stand in front of macro
+inputs. Clocked at the flops' mean, the macros would need about 180 to 194 fewer hold buffers (about 14 um2, 0.6%
+of the bank's cell area), the ``rd_`` outputs would gain 16 to 32 ps of setup, the macro inputs would lose as much
+(their worst setup is +61.6 ps on ``wen_in``), and the bank's clock spread at SS would fall from 41 to about 24 ps
+(estimates, bank-route-3). None of the bank's binding setup paths, the wakeup compares and the flush count, runs
+through a macro, and the flat skew is met with about 50 ps to spare, so release 1.1 keeps the tree builder's
+placement of the macro clock pins; the move is an area saving for a later bank revision.
+
 The bank is hardened once and banks 2 and 3 are its mirror images (MY). Mirroring about the vertical axis keeps the
 clock pin at mid-height of the spine-facing edge and leaves every row and wire of the tree unchanged, so one
 published latency serves both orientations. The bank's clock nets are routed on M3 and M4, two layers below the

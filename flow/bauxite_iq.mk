@@ -1,10 +1,10 @@
 BAUXITE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TOP_BUILD ?= $(BAUXITE_ROOT)/build/bauxite_iq
 BANK_VIEWS ?= $(TOP_BUILD)/bank
-BANK_ODB ?= $(BAUXITE_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.odb
+BANK_ODB ?= $(BAUXITE_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.odb
 BANK_SDC ?= $(BAUXITE_ROOT)/constraints/iq_bank.sdc
 BANK_RC ?= $(BAUXITE_ROOT)/flow/scripts/bank_rc.tcl
-BANK_SPEF ?= $(BAUXITE_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.spef
+BANK_SPEF ?= $(BAUXITE_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.spef
 
 # the platform overwrites DONT_USE_CELLS from the design's settings, so it is given here; DFFHQx4 has no scan twin
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
@@ -30,7 +30,7 @@ $(BANK_VIEWS)/iq_bank_slow.lib: $(BANK_ODB) $(BANK_SDC) $(BAUXITE_ROOT)/flow/scr
 	BANK_CORNER=fast $(BANK_VIEW_FLOW) $(BAUXITE_ROOT)/flow/scripts/bank_views.tcl > $(BANK_VIEWS)/fast.log
 	BANK_CORNER=slow $(BANK_VIEW_FLOW) $(BAUXITE_ROOT)/flow/scripts/bank_views.tcl > $(BANK_VIEWS)/slow.log
 
-$(BAUXITE_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.odb:
+$(BAUXITE_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.odb:
 	$(MAKE) -C $(BAUXITE_ROOT) bank-final
 
 $(TOP_BUILD)/die.mk: $(BANK_VIEWS)/iq_bank_slow.lib $(BAUXITE_ROOT)/flow/bauxite_iq/config.mk $(BAUXITE_ROOT)/flow/scripts/top_die.tcl

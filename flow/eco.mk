@@ -9,12 +9,14 @@ ECO_SETUP_GUARD ?= 10
 ECO_HOLD_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
 ECO_SETUP_MARGIN ?= 5
 
-# gate on the result, in ps: the worst hold at every corner, and the setup that the ECO may lose
+# gate on the result, in ps: the worst hold at every corner, the setup that the ECO may lose, and the setup above
+# which a corner may lose it
 ECO_CHECK_HOLD ?= 0
 ECO_SETUP_LOSS ?= 0
+ECO_SETUP_KEEP ?= 50
 
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_HOLD_BUFFERS="$(ECO_HOLD_BUFFERS)" \
-  ECO_CHECK_HOLD=$(ECO_CHECK_HOLD) ECO_SETUP_LOSS=$(ECO_SETUP_LOSS)
+  ECO_CHECK_HOLD=$(ECO_CHECK_HOLD) ECO_SETUP_LOSS=$(ECO_SETUP_LOSS) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP)
 
 # One session a corner, as in sign-off, and the target fails only once every corner has printed.
 # $(1) flow command with the variant, $(2) folder of the database, $(3) reports of the variant, $(4) SDC,
@@ -48,8 +50,10 @@ ECO_CHECK_TAG ?= after
 # the bank's setup repair after the hold repair
 BANK_ECO_EXTRA_TCL ?= $(ECO_ROOT)/flow/scripts/eco_bank_setup.tcl
 
+# the bank is routed again in full, every net on its global-route guides (see eco_hold.tcl)
+BANK_ECO_REROUTE_ALL ?= 1
 BANK_ECO_FLOW = $(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL)
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/iq_bank/$(ECO_VARIANT)
 BANK_ECO_REPORTS = $(BANK_WORK)/reports/asap7/iq_bank/$(ECO_VARIANT)
 
@@ -69,7 +73,17 @@ TOP_ECO_CHECKED ?= $(TOP_ECO_RESULTS)
 .PHONY: do-top-eco-repair bank-eco do-bank-eco do-bank-eco-before do-bank-eco-check top-eco do-top-eco do-top-eco-before do-top-eco-check
 
 bank-eco: bank-final
+
+# The ECO runs once for each routed bank: its stamp is written only after the gate passes, and a new routed bank
+# makes it run again.
+BANK_ECO_STAMP = $(BANK_ECO_REPORTS)/eco_passed
+.PHONY: bank-closed
+bank-closed: $(BANK_ECO_STAMP)
+
+$(BANK_ECO_STAMP): $(BANK_RESULTS)/6_final.odb
+	rm -f $@
 	$(MAKE) do-bank-eco
+	touch $@
 
 do-bank-eco:
 	$(MAKE) do-bank-eco-before

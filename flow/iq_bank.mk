@@ -26,8 +26,10 @@ bank-cts: bank-place
 bank-route: bank-cts
 	$(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" route
 
+# the flow's final stage, then the scripted ECO on the routed bank (flow/eco.mk), whose result is the bank's layout
 bank-final: bank-route
 	$(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" finish
+	$(MAKE) bank-closed
 
 # constraints and taps on the placed bank
 bank-early: bank-place
@@ -42,5 +44,5 @@ bank-image: bank-place
 	  openroad -no_init -exit flow/scripts/bank_image.tcl
 
 bank-image-final: bank-final
-	QT_QPA_PLATFORM=offscreen BANK_IMAGE_ODB=$(BANK_RESULTS)/6_final.odb BANK_IMAGE=$(BUILD)/iq_bank/iq_bank_route.png BANK_IMAGE_RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen BANK_IMAGE_ODB=$(BANK_WORK)/results/asap7/iq_bank/eco/6_final.odb BANK_IMAGE=$(BUILD)/iq_bank/iq_bank_route.png BANK_IMAGE_RESOLUTION=0.1 \
 	  openroad -no_init -exit flow/scripts/bank_image.tcl

@@ -23,7 +23,7 @@ set process [dict get {slow SS typ TT fast FF} $corner]
 
 # inputs
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
-set bank_results build/iq_bank/orfs/results/asap7/iq_bank/base
+set bank_results build/iq_bank/orfs/results/asap7/iq_bank/eco
 set top_results build/bauxite_iq/results/asap7/bauxite_iq/base
 set bank_netlist [project_path [setting FLAT_BANK_NETLIST $bank_results/6_final.v]]
 set top_netlist [project_path [setting FLAT_TOP_NETLIST $top_results/6_final.v]]

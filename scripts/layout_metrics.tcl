@@ -5,7 +5,7 @@ proc setting {name default} {
   }
   return $default
 }
-set bank_odb [setting METRICS_BANK_ODB $root/build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.odb]
+set bank_odb [setting METRICS_BANK_ODB $root/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.odb]
 set bank_floorplan_odb [setting METRICS_BANK_FLOORPLAN_ODB \
   $root/build/iq_bank/orfs/results/asap7/iq_bank/base/2_3_floorplan_tapcell.odb]
 set bank_placed_odb [setting METRICS_BANK_PLACED_ODB $root/build/iq_bank/orfs/results/asap7/iq_bank/base/3_place.odb]

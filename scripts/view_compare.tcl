@@ -24,7 +24,7 @@ if {$source ni {view flat} || $corner ni {slow fast}} {
 }
 set process [dict get {slow SS fast FF} $corner]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
-set bank_results build/iq_bank/orfs/results/asap7/iq_bank/base
+set bank_results build/iq_bank/orfs/results/asap7/iq_bank/eco
 set top_results build/bauxite_iq/results/asap7/bauxite_iq/base
 set views [project_path [setting COMPARE_VIEWS build/bauxite_iq/bank]]
 set top_netlist [project_path [setting COMPARE_TOP_NETLIST $top_results/6_final.v]]

@@ -22,7 +22,7 @@ model = ["models/fakeregfile_32x46.sv"]
 [[macro]]
 name = "iq_bank"
 lef = "build/bauxite_iq/bank/iq_bank.lef"
-gds = "build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.gds"
+gds = "build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.gds"
 lib = { slow = "build/bauxite_iq/bank/iq_bank_slow.lib", typical = "build/bauxite_iq/bank/iq_bank_typ.lib", fast = "build/bauxite_iq/bank/iq_bank_fast.lib" }
 report = "build/signoff/iq_bank/report.json"
 

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/iq_bank/orfs/results/asap7/iq_bank/base/1_2_yosys.v"
-odb = "build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.odb"
-gds = "build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.gds"
+odb = "build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.odb"
+gds = "build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.gds"
 
 [[mode]]
 name = "func"

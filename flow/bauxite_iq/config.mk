@@ -30,7 +30,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # bank views, one per corner
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/iq_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/iq_bank_slow.lib
-export BANK_GDS ?= $(PROJECT_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.gds
+export BANK_GDS ?= $(PROJECT_ROOT)/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.gds
 export ADDITIONAL_GDS = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
@@ -91,6 +91,10 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+# the repairs from the tree on hold the core inputs to a minimum delay this far below zero, since flat timing counts
+# them from a bank flop clocked up to 10 ps before the spine's own reference at FF (top_post_cts.tcl)
+export TOP_INPUT_HOLD_MARGIN ?= 12
+export TOP_INPUT_HOLD_PORTS ?= dsp_* fl_* ld_*
 export HOLD_SLACK_MARGIN = 10
 # Flat timing counts the top's port budgets from the mean clock over the banks' registers too, which comes up to
 # 17 ps later than the spine's own (own-checks-2), so the top repairs setup to 10 ps

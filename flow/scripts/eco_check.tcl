@@ -45,8 +45,12 @@ if {$hold < $::env(ECO_CHECK_HOLD)} {
     $::env(ECO_CHECK_HOLD) $hold_misses]
   set failed 1
 }
-if {$setup < $before_setup - $::env(ECO_SETUP_LOSS)} {
-  puts [format "eco_check: FAIL %s setup %.2f ps after the ECO, %.2f ps before" $corner $setup $before_setup]
+# A loss of setup fails unless the corner keeps at least ECO_SETUP_KEEP ps after the ECO: an ECO that routes the
+# level again moves every corner by a few tenths of a picosecond, which matters only where the corner binds.
+set keep [expr {[env_var_exists_and_non_empty ECO_SETUP_KEEP] ? $::env(ECO_SETUP_KEEP) : "inf"}]
+if {$setup < $before_setup - $::env(ECO_SETUP_LOSS) && ($keep eq "inf" || $setup < $keep)} {
+  puts [format "eco_check: FAIL %s setup %.2f ps after the ECO, %.2f ps before, below the %s ps kept" $corner \
+    $setup $before_setup $keep]
   set failed 1
 }
 puts [format "eco_check: %s setup %.2f to %.2f ps, hold %.2f to %.2f ps" $corner $before_setup $setup $before_hold $hold]

@@ -218,10 +218,29 @@ if {$to_route} {
   # the routed bank rerouted some two hundred nets across the die (224 in bank-eco-2), and the worst setup path lost
   # 0.74 ps through them. The router checks no corner spacing against special wires, so nets within a micron of the
   # guides of the nets to be routed stay free (bank-eco-3 left two such violations on M3 when all were held).
+  # With ECO_REROUTE_ALL, every net's wires are destroyed and its global-route guides kept, so that the detailed router
+  # routes the whole level afresh and checks every spacing rule between all of its nets. Holding the untouched nets
+  # as special wires (below) left 42 corner-spacing errors against them in bank-route-3's setup ECO, which the
+  # router does not check against special wires.
+  set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL)}]
+  if {$reroute_all} {
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {![llength [$net getGuides]]} {
+        error "eco_hold: net [$net getName] has wires but no guides to route it again"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    puts "eco_hold: every net routed again, $rerouted routed nets had their wires destroyed"
+  }
   set bin $dbu
   set near {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    if {$reroute_all || [$net isSpecial] || [$net getWire] ne "NULL"} {
       continue
     }
     foreach guide [$net getGuides] {

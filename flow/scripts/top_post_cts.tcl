@@ -352,6 +352,15 @@ if {$root ne "NULL"} {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Flat timing counts the core inputs' delays from the register nearest the mean clock over the whole strip, a bank
+# flop, which at the fast corner is clocked 8 to 10 ps before the register nearest the spine's own mean, from which
+# the repairs here count (top-route-4 run 2: hold -4.1 ps in flat timing on dsp_payload at FF, +5.0 ps in the top's
+# sign-off). The repairs of this and every later stage therefore hold the core inputs to a minimum input delay of
+# TOP_INPUT_HOLD_MARGIN ps below the specification's zero; sign-off keeps the zero.
+set input_hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] [get_ports $::env(TOP_INPUT_HOLD_PORTS)]
+puts "top_post_cts: minimum input delay -$input_hold_margin ps on $::env(TOP_INPUT_HOLD_PORTS) for the repairs"
 estimate_parasitics -placement
 
 # the spine limits at the bank inputs, as data checks that the repairs of every later stage keep

@@ -40,8 +40,12 @@ elif grep -q "hold_misses 0$" "$before"; then
 else
   expect_failure unrepaired "eco_check: FAIL fast hold" "$@" BANK_ECO_CHECKED=$results/base || misses=$((misses + 1))
 fi
-# an ECO that must gain 1 ps of setup, which an unchanged database does not
-expect_failure setup_loss "eco_check: FAIL .* setup" "$@" ECO_SETUP_LOSS=-1 || misses=$((misses + 1))
+# An ECO that must gain 1 ps of setup at every corner, with no corner excused by the setup it keeps: the bank's
+# setup ECO gains at SS only, and routing the bank again moves TT and FF by tenths of a picosecond either way.
+expect_failure setup_loss "eco_check: FAIL .* setup" "$@" ECO_SETUP_LOSS=-1 ECO_SETUP_KEEP= || misses=$((misses + 1))
+# The same, with only corners that keep 500 ps excused, which none does.
+expect_failure setup_keep "eco_check: FAIL .* below the 500 ps kept" "$@" ECO_SETUP_LOSS=-1 ECO_SETUP_KEEP=500 ||
+  misses=$((misses + 1))
 expect_failure margin "eco_check: FAIL .* hold .* below 500 ps" "$@" ECO_CHECK_HOLD=500 || misses=$((misses + 1))
 expect_failure missing "eco_check: ECO_CHECK_ODB .* cannot be read" "$@" BANK_ECO_CHECKED=$out/missing ||
   misses=$((misses + 1))

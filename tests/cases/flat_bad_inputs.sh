@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-bank_spef=${FLAT_BANK_SPEF:-$root/build/iq_bank/orfs/results/asap7/iq_bank/base/6_final.spef}
+bank_spef=${FLAT_BANK_SPEF:-$root/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.spef}
 top_netlist=${FLAT_TOP_NETLIST:-$root/build/bauxite_iq/results/asap7/bauxite_iq/base/6_final.v}
 published=${FLAT_LATENCY:-$root/build/bauxite_iq/bank/iq_bank_slow_latency.txt}
 out=${FLAT_CASES_OUT:-$root/build/own/flat/cases}

@@ -2,7 +2,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$root/build/iq_bank/orfs/results/asap7/iq_bank/base
-bank=${METRICS_BANK_ODB:-$results/6_final.odb}
+bank=${METRICS_BANK_ODB:-$root/build/iq_bank/orfs/results/asap7/iq_bank/eco/6_final.odb}
 bank_placed=${METRICS_BANK_PLACED_ODB:-$results/3_place.odb}
 top=${METRICS_TOP_ODB:-$root/build/bauxite_iq/results/asap7/bauxite_iq/base/6_final.odb}
 out=$root/build/own/metrics/cases
