@@ -91,10 +91,10 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
-# the repairs from the tree on hold the core inputs to a minimum delay this far below zero, since flat timing counts
-# them from a bank flop clocked up to 10 ps before the spine's own reference at FF (top_post_cts.tcl)
+# the repairs from the tree on hold the inputs timed from clk to a minimum delay this far below zero, since flat
+# timing counts them from a bank flop clocked up to 10 ps before the spine's own reference at FF (top_post_cts.tcl)
 export TOP_INPUT_HOLD_MARGIN ?= 12
-export TOP_INPUT_HOLD_PORTS ?= dsp_* fl_* ld_*
+export TOP_INPUT_HOLD_PORTS ?= dsp_* fl_* ld_* scan_in*
 export HOLD_SLACK_MARGIN = 10
 # Flat timing counts the top's port budgets from the mean clock over the banks' registers too, which comes up to
 # 17 ps later than the spine's own (own-checks-2), so the top repairs setup to 10 ps

@@ -356,11 +356,20 @@ set_propagated_clock [all_clocks]
 # Flat timing counts the core inputs' delays from the register nearest the mean clock over the whole strip, a bank
 # flop, which at the fast corner is clocked 8 to 10 ps before the register nearest the spine's own mean, from which
 # the repairs here count (top-route-4 run 2: hold -4.1 ps in flat timing on dsp_payload at FF, +5.0 ps in the top's
-# sign-off). The repairs of this and every later stage therefore hold the core inputs to a minimum input delay of
-# TOP_INPUT_HOLD_MARGIN ps below the specification's zero; sign-off keeps the zero.
+# sign-off). The repairs of this and every later stage therefore hold the inputs timed from clk to a minimum input
+# delay of TOP_INPUT_HOLD_MARGIN ps below the specification's zero; sign-off keeps the zero. The last chain's
+# scan_in shifts on pclk (constraints) and is left out, by the constraints' own rule.
 set input_hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
-set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] [get_ports $::env(TOP_INPUT_HOLD_PORTS)]
-puts "top_post_cts: minimum input delay -$input_hold_margin ps on $::env(TOP_INPUT_HOLD_PORTS) for the repairs"
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set input_hold_ports {}
+foreach port [get_ports $::env(TOP_INPUT_HOLD_PORTS)] {
+  if {![string match "scan_in\\\[$apb_chain\\\]" [get_full_name $port]]} {
+    lappend input_hold_ports $port
+  }
+}
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] $input_hold_ports
+puts "top_post_cts: minimum input delay -$input_hold_margin ps on [llength $input_hold_ports] inputs\
+  ($::env(TOP_INPUT_HOLD_PORTS), scan_in\[$apb_chain\] left out) for the repairs"
 estimate_parasitics -placement
 
 # the spine limits at the bank inputs, as data checks that the repairs of every later stage keep
