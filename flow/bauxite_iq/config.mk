@@ -86,10 +86,12 @@ export SCAN_ORDER = clock
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # the clock from the spine's centre to the four bank pins is built after the power grid, kept out of the tree
-# builder, and given guides of its own before detailed routing
+# builder, and given guides of its own before detailed routing, as are the crossings that the global router routed
+# in zigzags over an inner bank (top_crossing_guides.tcl)
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_strip_clock.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_pre_route.tcl
+export TOP_CROSSING_ROWS = 3
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 # the repairs from the tree on hold the inputs timed from clk to a minimum delay this far below zero, since flat
 # timing counts them from a bank flop clocked up to 10 ps before the spine's own reference at FF (top_post_cts.tcl)
