@@ -53,3 +53,25 @@ middle column, with the row changes on M5 in the outer channel and in the spine.
 pin's row, and no row over an inner bank carries more than 6 nets, as before.
 
 Run 2 starts from run 1's global route.
+
+========================================================  =====================  =====================
+Figure                                                    run 1                  run 2
+========================================================  =====================  =====================
+Detailed routing                                          0 violations           0 violations
+Flow's final report, slew misses                          1 (180.8 ps)           none
+Slowest functional bank input, SS (views' bound 150 ps)   180.8 ps               102.0 ps (``gnt_valid[0]``)
+Crossing ``u_bank0/wr_payload[33]``: wire, of it M7       187 um, 72 um          80 um, none
+Flow's final report, worst setup                          -0.9 ps                +2.0 ps
+Flat setup SS, hold FF (func)                             +17.0, +0.4 ps         +21.2, -1.6 ps
+Flat skew, SS / FF                                        51.0 / 35.4 ps         51.2 / 35.8 ps
+Budget check, spine's side (SS)                           not run                PASS in every group
+========================================================  =====================  =====================
+
+The slowest functional bank input of run 2 is in line with the straight crossings (the worst slews of run 1 after
+the zigzag were 142.7 ps on ``u_bank3/tag_near_tag[6]`` and 121.4 ps on ``u_bank0/wr_payload[32]``). The flat
+hold miss of run 2 is ``scan_in[42]`` into the same lane 3 register's SI pin, at -1.6 ps: run 2 keeps run 1's
+placement and repairs, which did not yet hold the scan inputs to the margin. ``scan_en`` reaches the inner banks
+with up to 200 ps of slew; it is no functional input, and its bound there is the cells' own.
+
+The guides step is now part of the default flow (``flow/scripts/top_pre_route.tcl`` before detailed routing), with
+the core scan inputs under the hold margin. Both come together for the first time in the release run.

@@ -143,9 +143,9 @@ with `scripts/check_floorplan.tcl` (its failure on a bad flow setting is part of
 the placed bank, the scan shift and four-state reset checks on the placed bank with their bad-input cases, and the
 top's synthesis with `signoff run --early` on its netlist.
 
-From a clean checkout, `make signoff` builds the bank to GDS, signs it off while its views and the top are built,
-then signs off the top and runs `make own`, the project's own checks on the final layouts (`SIGNOFF_ARGS=--record`
-renews the recorded figures). `make` builds the hand-off into `build/handoff/`: GDS, netlist and SPEF of both
+From a clean checkout, `make signoff` builds the bank to GDS and through its ECO stage, signs it off while its
+views and the top are built, then signs off the top and runs `make own`, the project's own checks on the final
+layouts (`SIGNOFF_ARGS=--record` renews the recorded figures). `make` builds the hand-off into `build/handoff/`: GDS, netlist and SPEF of both
 levels, the SDC of each mode resolved on the routed design, the bank's LEF, Liberty for SS, TT and FF and its
 published clock latency, and a manifest with each file's digest, run (`RUN_NAME`) and commit. Other targets:
 `make bench`, `make bank-final`, `make bank-abstract`, `make top-final`, `make bank-image-final`,
@@ -168,14 +168,15 @@ The shift mode of the flat check holds the scan flops' SE pins at the value that
 `scan_en` is bounded there by its own input delay.
 
 `make do-bank-eco` and `make do-top-eco` are the routed-database ECO stages (`flow/eco.mk`): hold repair on the
-extracted parasitics of each corner, at the top also the `scan_out` port buffers and slew and capacitance repair,
-then legalization of the new cells only, incremental global and detailed routing with the other nets held, and
-a gate on hold at every corner and on the setup lost. Release-1 needed neither. The bank's stage ran on the
-release-1 bank and found nothing to repair; it then routes nothing and keeps the database as it was (run
-top-route-3). The top's stage ran to its end on the routed strip of a trial build (7 new cells, routed with no
-violation in 23 minutes), but on run 1 of top-route-3 it mended the one slew miss and left 7 new ones, up to 526 ps,
-behind its own buffers, and its gate failed on 0.22 ps of setup lost at FF: it is no remedy for a net that crosses
-a bank. Neither stage is part of `make signoff`.
+extracted parasitics of each corner; at the bank a setup step (a gate's pin moved ahead of a hold buffer where hold
+allows, register Vt, `repair_timing`); at the top the `scan_out` port buffers and slew and capacitance repair; then
+legalization of the new cells only and routing, and a gate on hold at every corner and on the setup lost at any
+corner that keeps less than 50 ps. The bank's stage is part of `make bank-final` and `make signoff`: it runs once
+for each routed bank, routes every net of the bank again on its global-route guides, and its result
+(`results/asap7/iq_bank/eco`) is the bank's layout for the views, the top, sign-off and the hand-off. On release
+1.1's bank it moved one pin, took three registers to SLVT and added 7 buffers (runs/bank-route-3.rst). The top's
+stage is not part of the flow: on run 1 of top-route-3 it mended one slew miss and left 7 new ones behind its own
+buffers, since a buffer cannot stand over a bank.
 
 ## Layout
 
