@@ -34,15 +34,15 @@ iq_bank,bench_starve_max_wait,4
 iq_bank,bench_steady_end_ns,2793
 iq_bank,bench_steady_start_ns,441
 iq_bank,bench_uops,9320
-iq_bank,cell_area_um2,2250.31
+iq_bank,cell_area_um2,2291.54
 iq_bank,core_area_um2,4651.37
 iq_bank,die_area_um2,4717.85
 iq_bank,excepted_endpoints,0
 iq_bank,exceptions,1
-iq_bank,hold_slack_ns,0.005318
+iq_bank,hold_slack_ns,0.00838
 iq_bank,period_ns,1.176
-iq_bank,power_mw,28.7655
-iq_bank,setup_slack_ns,0.003889
+iq_bank,power_mw,29.2286
+iq_bank,setup_slack_ns,0.000572
 iq_bank,synth_cells,12689
 iq_bank,timed_endpoints,7774
-iq_bank,wire_length_um,109528
+iq_bank,wire_length_um,110825
