@@ -140,20 +140,21 @@ are not yet fixed.
        clock derate beyond the common point, the latency error or skew. Flat on release-1 the bank needs the near
        tags 25.5 ps, their valid bits 16.7 ps and the sources 14.3 ps before their budgets. A spine 15 ps inside
        776 ps, which the budgets accept, with the bank at its budget, gives -10.5 ps flat on the near tags.
-     - high, open
+     - high, closed
      - Each input delay is now the spine limit plus a reserve, so the spine limit, the reserve and the bank share
        add up to the period on every row. The reserve is set by group from release-1: the clock terms that flat
        timing adds to the bank's own check (at most 15.4 ps, 28.2 ps on ``en``), 5 ps for the view's latency, and
        the slew at the bank's inputs above that of the bank's driving cell. The strip delivered up to 378 ps of
        slew there, which cost the bank up to 64 ps, so the strip now holds every bank input to 150 ps, carried in the
        views as ``max_transition``, and the reserve pays for that bound: 40 to 55 ps by group.
-     - release-1 (reserve measurement, specification section Timing across the boundary); open until a release
-       run meets the budgets on both sides
+     - release-1 (reserve measurement, specification section Timing across the boundary); release-1.1: the bank
+       signs off with these port delays (setup +0.6 ps at SS, after its ECO stage), every input group meets its
+       spine limit (the near tags tightest, 14.9 ps inside it), and flat timing closes every spine-to-bank group (worst setup +57.7 ps at SS into ``u_bank3``, worst hold +31.1 ps at FF)
    * - 17
      - The spine shares of the boundary table are not what the spine is held to. The spine's limit at a bank pin is
        the port delay, so the near tags arrive at 738.7 ps against a 470 ps share and the "after skew" column (92.5
        ps on the wakeup rows) is no floor on flat slack (39.0 ps on release-1).
-     - medium, open
+     - medium, closed
      - The boundary table gives on every row the spine limit at the pin, the reserve and the bank share, which add
        up to 1176 ps; the Left and After skew columns are gone, because each side's own check carries its derate
        and uncertainty. ``scripts/boundary_budgets.tcl`` fails when an input group arrives after its limit or over
@@ -161,16 +162,18 @@ are not yet fixed.
        Release-1 misses in every input group but ``en``. In the top's flow, setup data checks from each bank's
        ``clk`` pin to its inputs (``flow/scripts/top_budgets.tcl``) hold the spine to the limits in every repair
        after the tree (top-route-4).
-     - release-1 (budget check), top-route-4; open until a release run passes the check
+     - release-1 (budget check), top-route-4; release-1.1: the budget check passes in every group (tightest the near tags, 14.9 ps inside their limit, and ``nom_``, 31.9 ps)
    * - 18
      - The row registered in the spine gives the bank 500 ps in the sum table, but its 300 ps input delay gives the
        bank 876 ps. The far tags reach the banks at 468.7 ps over the inner bank against that 300 ps.
-     - medium, open
+     - medium, closed
      - ``tag_far_`` has a row of its own, a 515 ps spine limit and a 560 ps input delay, which leaves the bank
        616 ps. ``fl_`` has 290 and 330 ps (bank 846 ps), ``en`` and ``rst_n`` 445 and 500 ps (bank 676 ps). On
        release-1 the spine meets the ``tag_far_`` limit with 46.3 ps and the ``fl_`` limit with 7.8 ps. The bank
        of bank-route-3 misses the new ``fl_`` budget by 2.2 ps, on the occupancy count after a flush.
-     - release-1 (budget check), bank-route-3; open until a release run meets these rows
+     - release-1 (budget check), bank-route-3; release-1.1: the spine meets the ``tag_far_`` limit with 40.6 ps
+       and the ``fl_`` limit with 23.9 ps, and the bank's ECO stage closes the ``fl_`` budget into ``occ_count[4]``
+       (+1.8 ps at SS)
    * - 19
      - ``gnt_valid`` had no row in the sum table after the wakeup rows were split.
      - low

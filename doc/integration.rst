@@ -7,9 +7,9 @@ to the south, with banks 0 and 1 to the west of the spine and banks 2 and 3 mirr
 the ports and registers is specified in the Bauxite-IQ interface, and the design behind it in the Bauxite-IQ
 specification.
 
-The figures below come from release 1.0, run release-1, in which both levels were built from a clean checkout and
+The figures below come from release 1.1, run release-1.1, in which both levels were built from a clean checkout and
 signed off, and the project's own checks were run on the final layouts. A table that names another run gives
-figures that release-1 did not measure again, from scripts that have not changed since.
+figures that release-1.1 did not measure again, from scripts that have not changed since.
 
 Outline
 -------
@@ -100,8 +100,8 @@ lies outside the 3%.
 =============  ==========  ==========================================  ============
 Level          Share       Measured, worst rail                        Run
 =============  ==========  ==========================================  ============
-Bank           1%          0.92%                                       release-1
-Top            2%          1.65%                                       release-1
+Bank           1%          0.93%                                       release-1.1
+Top            2%          1.68%                                       release-1.1
 =============  ==========  ==========================================  ============
 
 Sign-off feeds each rail along the whole length of its 18 M9 straps, which is what the top share assumes of the chip
@@ -109,40 +109,37 @@ grid. The assumption is optimistic. Fed at points every 21.6 um along the straps
 pass's layout read 2.03% (VDD) and 1.96% (VSS), and fed every 43.2 um it read 2.30% and 2.55% (trial recorded with
 top-route-2). The top share therefore holds only when the chip grid reaches the M9 straps along their length, or
 at points closer than 21.6 um. Each payload macro is assumed to draw 1.2 mW, an estimate. Power on the sustained
-workload at the typical corner is 28.8 mW a bank and 130.4 mW for the strip (release-1), of which about 115.5 mW
-is drawn by the payload macros.
+workload at the typical corner is 29.2 mW a bank and 132.6 mW for the strip (release-1.1), of which about
+115.5 mW is drawn by the payload macros.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge and ``pclk`` near the middle of the north edge. The top tree runs
-from ``clk`` north up the centre of the spine to mid-height, then west and east to the four bank clock pins. The
-spine's clock-gate branches and free registers hang on one trunk, which is balanced so that the spine's registers
-are clocked with the banks' registers, each bank counted as its pin arrival plus its published latency. Spine
-registers that capture input ports hang one trunk net higher. In top-route-2 the tree step left the spine 17.2 ps
-after the banks.
+``clk`` enters at the middle of the south edge and ``pclk`` near the middle of the north edge. The four bank clock
+pins are fed by a structure of their own, built after the power grid and kept from the tree builder: a BUFx16f root
+near the spine's centre, two BUFx16f halves, each driving one outer bank's pin buffer across the inner bank on its
+side and the other inner bank's across the spine over 177.6 um, and a BUFx12f beside each bank pin. The long nets
+run on M6 along the pins' row under guides of their own, with double spacing and, on M6 and M7, double width
+(Bauxite-IQ specification, section Clocking). The tree builder connects the root to the top tree and balances the
+spine's registers against the bank pins plus the bank's published latency. No spine register is clocked early.
 
 ===========================================================  ========  ========  ========  =======  ============
 Quantity (ps)                                                SS        TT        FF        Limit    Run
 ===========================================================  ========  ========  ========  =======  ============
-Insertion from ``clk``, largest late arrival                 454.1               303.6     595      release-1
-Skew over every flop and macro clock pin, flat               100.8               83.5      100      release-1
-Mean register arrival of ``clk``, top-level sign-off         363.3     282.3     236.2              top-route-2
-Mean register arrival of ``pclk``                            62.3      47.5      39.1               top-route-2
-Bank latency, ``clk`` pin to flops and macro pins, mean      209.6     157.0     127.7              release-1
-Bank latency, minimum and maximum                            200.8,    148.2,    118.3,             release-1
-                                                             241.8     183.4     151.2
-Published bank latency against the flat figure, worst        4.3                 1.1       15       release-1
+Insertion from ``clk``, largest late arrival                 466.5               299.5     595      release-1.1
+Skew over every flop and macro clock pin, flat               55.6                46.7      100      release-1.1
+Bank pins, late arrival from ``clk``, four banks             205.0 to            130.7 to           release-1.1
+                                                             208.7               134.4
+Bank latency, ``clk`` pin to flops and macro pins, mean      211.8     158.9     129.2              release-1.1
+Bank latency, minimum and maximum                            205.4,    152.7,    121.6,             release-1.1
+                                                             249.9     191.9     159.7
+Published bank latency against the flat figure, worst        0.7                 1.9       15       release-1.1
 ===========================================================  ========  ========  ========  =======  ============
 
-The bank latency is the published one, written from the routed bank of release-1 with the bank's own derates, as
-late arrivals. The flat figures of all four instances lie within the worst difference above (at SS ``u_bank3``
-with 205.1, 246.1 and 213.9 ps). The flat skew misses its limit at SS by 0.8 ps. Its extremes are the dispatch
-register of lane 2 (321.2 ps nominal), which hangs one trunk net above the spine's other registers for the
-``dsp_`` budget, and the macros of ``u_bank1`` (422.0 ps), whose clock pin the top tree reaches 20 to 30 ps after
-the other banks' pins. Three attempts to balance the bank pins are recorded in run top-route-3; none gave a layout
-that meets every check, so release-1's tree stands. From the next release a structure of its own feeds the four bank
-pins, matched by construction (Bauxite-IQ specification, section Clocking; run top-route-4).
+The bank latency is the published one, written from the routed bank of release-1.1 with the bank's own derates, as
+late arrivals. Release 1.0's flat skew was 100.8 ps at SS, from the lane 2 dispatch register, then clocked one trunk
+net early, and from ``u_bank1``'s clock pin, which that release's tree reached 20 to 30 ps after the other banks'
+pins (runs top-route-3 and top-route-4).
 
 No source latency is set: clock arrivals count from the edge at the ``clk`` port, driven by a BUFx4. Every port
 budget of section Port budgets counts from the clock arrival at the register nearest the mean register arrival, as
@@ -213,79 +210,70 @@ Port budgets
 
 Ports are driven by a BUFx2 (clocks by a BUFx4) and outputs load 4 fF. Minimum delays are 0 ps. Margins are the
 worst slack of any path from or to the group, timed flat on the netlists and extracted parasitics of both levels in
-``func`` (release-1 layouts).
+``func`` (release-1.1 layouts, loaded as the flat check loads them, one query a group).
 
 =================  ====  ============================  ==========  ==========  ==========
 Group              Dir   Budget                        Setup, SS   Hold, SS    Hold, FF
 =================  ====  ============================  ==========  ==========  ==========
-``dsp_``           in    530 ps after ``clk``          117.4       20.2        15.3
-``fl_``            in    530 ps after ``clk``          12.3        79.9        28.7
-``ld_``            in    590 ps after ``clk``          255.9       94.6        25.5
-``crd_count``      out   470 ps before the next clk    526.5       105.4       57.9
-``iss_``           out   470 ps before the next clk    454.3       63.2        16.3
-``wk_``            out   470 ps before the next clk    282.4       155.4       81.5
-``apb_`` inputs    in    5 ns after ``pclk``           4,652.8     43.2        14.8
-``apb_`` outputs   out   5 ns before ``pclk``          4,743.6     90.9        43.3
-``scan_in``        in    half the period of its clock  188.0       28.0        12.8
-``scan_out``       out   half the period of its clock  207.2       91.3        31.4
-``rst_n``          in    at most 1.176 ns of wire      1,167.1     n/a         n/a
-``presetn``        in    at most 1.176 ns of wire      1,171.9     n/a         n/a
+``dsp_``           in    530 ps after ``clk``          128.9       39.5        9.4
+``fl_``            in    530 ps after ``clk``          38.9        38.8        12.7
+``ld_``            in    590 ps after ``clk``          267.6       72.9        14.7
+``crd_count``      out   470 ps before the next clk    486.1       128.8       69.2
+``iss_``           out   470 ps before the next clk    440.6       85.8        36.9
+``wk_``            out   470 ps before the next clk    263.7       171.0       90.2
+``apb_`` inputs    in    5 ns after ``pclk``           4,610.5     36.5        11.4
+``apb_`` outputs   out   5 ns before ``pclk``          4,721.3     91.4        44.5
+``scan_in``        in    half the period of its clock  201.7       33.4        11.1
+``scan_out``       out   half the period of its clock  211.2       99.4        43.0
+``rst_n``          in    at most 1.176 ns of wire      1,169.9     n/a         n/a
+``presetn``        in    at most 1.176 ns of wire      1,173.2     n/a         n/a
 =================  ====  ============================  ==========  ==========  ==========
 
 Margins are in ps. ``scan_en`` has no path in ``func``, where it is held at 0. Every group meets setup and hold
 at both corners. The input delay of a port counts from the register whose clock arrival is nearest the mean. In
 sign-off that register is one of the spine's, while flat timing takes the mean over every register of the strip,
-the banks' included, which comes later. The top therefore repairs setup to 10 ps, and ``fl_``, which missed by
-1.2 ps flat on the second pass, keeps 12.3 ps.
+the banks' included, which comes later at SS and earlier at FF. The top therefore repairs setup to 10 ps, and holds
+the inputs timed from ``clk`` 12 ps below their zero minimum delay in its repairs; release 1.0 had 15.3 ps of flat
+hold at FF on ``dsp_`` with lane 2 clocked early, and top-route-4, with no lane early and no such margin, -4.1 ps.
 
 Bank port budgets
 ^^^^^^^^^^^^^^^^^
 
 Each bank is hardened against the port budgets of the Bauxite-IQ specification, section Timing across the boundary.
-An input budget is the time at which the data may arrive at the bank pin, and an output budget the time by which the
-bank must present it there, both counted from the bank's mean register clock. The table sets them against the
-strip timed flat at SS in ``func``, on the routed netlists and parasitics of both levels (release-1,
-``scripts/boundary_budgets.tcl``).
+Every input row splits the period into the spine's limit at the bank pin, a reserve of 40 to 55 ps for the clock
+derate beyond the common point, the view's latency error and the input slew, and the bank's share; the port delay
+is the limit plus the reserve. Every bank input is held to 150 ps of slew, which the views carry as
+``max_transition``, and the outputs are timed with 25 fF. The table sets the spine's side against the strip timed
+flat at SS in ``func``, on the routed netlists and parasitics of both levels (release-1.1,
+``scripts/boundary_budgets.tcl``, which fails when a group misses).
 
-============================  ====  ====  ======  =======  ========  ========  ========  =======
-Group                         Dir   Pins  Budget  Arrival  Required  Driver    Receiver  Slack
-============================  ====  ====  ======  =======  ========  ========  ========  =======
-``tag_near_`` tags            in    32    776     738.7    750.5     37.3      -25.5     39.0
-``tag_near_`` valid bits      in    4     796     763.1    779.3     32.9      -16.7     38.4
-``wr_src``, ``wr_valid``      in    19    776     712.3    761.7     63.7      -14.3     129.5
-``wr_`` of the rest           in    22    826     818.7    826.8     7.3       0.8       31.5
-``wr_payload``                in    92    600     551.3    630.1     48.7      30.1      110.4
-``gnt_valid``                 in    2     826     624.9    804.2     201.1     -21.8     209.2
-registered in the spine       in    48    300     468.7    312.9     -168.7    12.9      43.1
-``nom_``                      out   46    500     486.5    598.3     13.5      98.3      149.6
-``rd_``                       out   216   450     347.4    764.0     102.6     314.0     447.0
-``fr_count``, ``occ_count``   out   12    300     249.1    660.5     50.9      360.5     494.2
-============================  ====  ====  ======  =======  ========  ========  ========  =======
+=============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
+Group                          Dir   Pins  Delay  Limit  Arrival  Spine   Required  Bank    Slack   Slew
+=============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
+``tag_near_`` tags             in    32    776    731    716.1    14.9    757.8     -18.2   78.1    93.2
+``tag_near_`` valid bits       in    4     796    751    726.0    25.0    795.0     -1.0    86.7    91.0
+``wr_src``, ``wr_valid``       in    19    776    736    704.1    31.9    773.0     -3.0    126.7   104.4
+``wr_`` of the rest            in    22    826    771    741.8    29.2    847.7     21.7    134.5   89.8
+``wr_payload``                 in    92    600    550    524.3    25.7    699.5     99.5    191.2   117.8
+``gnt_valid``                  in    2     826    771    641.1    129.9   830.1     4.1     189.0   66.9
+``tag_far_``                   in    36    560    515    474.4    40.6    646.7     86.7    195.1   99.7
+``fl_``                        in    10    330    290    266.1    23.9    319.8     -10.2   57.7    73.9
+``en``                         in    1     500    445    193.3    251.7   837.8     337.8   651.6   70.2
+``rst_n``                      in    1     500    445    294.7    150.3   846.9     346.9   557.5   82.1
+``nom_``                       out   46    676    540    445.8    31.9    571.9     54.2    151.1   n/a
+``rd_``                        out   216   726    490    338.0    336.8   826.8     112.0   516.8   n/a
+``fr_count``, ``occ_count``    out   12    876    340    178.8    347.4   687.4     121.2   538.3   n/a
+=============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
 
-All figures are in ps, and pins are counted for one bank. Budget, arrival and required time are times at the pin
-after the bank's mean register clock: the port delay for an input, and the period less the output delay for an
-output. Arrival is the latest and the required time the earliest over the four banks, read at the first cell inside
-the bank on the pin's net for an input and at the bank's driver for an output. Driver is the margin of the driving
-side, the spine for an input and the bank for an output (budget less arrival), and Receiver that of the receiving
-side (required time less budget). Slack is the worst setup slack through the group at SS. The row registered in
-the spine holds ``tag_far_``, ``fl_``, ``en`` and ``rst_n``. Hold at FF is in the flat table of run release-1.
-Arrival and required time are read from the timer at each pin and its two transitions, and the required time is
-their sum with the pin's slack.
-
-The spine's registers are clocked at 387.9 ps (SS, mean late arrival from the ``clk`` port), before those of
-banks 0 to 3 at 392.3, 421.8, 401.2 and 391.5 ps. ``u_bank1`` is clocked 30 ps after the others, which comes off
-every arrival that the spine launches into it and off every required time of its outputs. Every group closes flat,
-and the spine keeps every input share but that of the far tags, which leave spine registers and reach the banks
-169 ps after their 300 ps budget, which the banks absorb. Flat, the banks need their compare inputs 14 to 26 ps
-before the budget, because the required time at the first cell inside the bank carries the derate of the top's
-tree and the later clock of the capturing flop, which the bank's own constraints leave out. The worst boundary
-path of the strip goes into a flop of ``u_bank0`` at 31.5 ps.
-
-The table above is release-1's. From the next release the budgets are restated (Bauxite-IQ specification, section
-Timing across the boundary): each input row splits into a spine limit at the pin, a reserve of 40 to 55 ps and the
-bank share, the far tags, ``fl_`` and ``en``/``rst_n`` have rows of their own, every bank input is held to 150 ps of
-slew (the views' ``max_transition``), and the outputs are checked with 25 fF. ``scripts/boundary_budgets.tcl`` is
-then a check of the spine's side, and release-1 fails it in every input group but ``en``.
+Times are in ps after the bank's mean register clock, over the four banks, read at the first cell inside the bank
+for an input and at the bank's driver for an output; pins are counted for one bank. Delay is the bank's port
+delay. For an input, Limit is the latest arrival allowed to the spine (the delay less the reserve), Spine is the
+limit less the arrival, Required the latest arrival that the bank accepts flat, and Bank the required time less the
+delay. For an output, Limit is the earliest required time allowed to the spine (the bank's share plus the
+reserve), Spine is the required time less the limit, and Bank the share less the arrival. Slack is the worst flat
+setup slack at the group's pins, and Slew the worst slew at the first cells behind an input group (bound 150 ps).
+The inputs that meet in the ready bits' compares need their data up to 18.2 ps before the port delay, which the
+reserve pays for. Hold at FF is in the flat table of run release-1.1.
 
 Views
 -----
@@ -320,8 +308,9 @@ The views leave out the following.
 * The bank's Liberty view is a timing model of its boundary paths, written from the routed bank and its parasitics,
   one corner to a session, with the bank's clock latency as clock-tree arcs. Every arc is measured under the bank's
   own derates, early and late, over a range of input slews and output loads. Timed against the flat strip on the
-  layouts of release-1 (``scripts/view_compare.sh``), none of the 128 rows of bank, pin group, corner and check
-  differs by more than 10 ps. The flat figure is the one of record.
+  layouts of release-1.1 (``scripts/view_compare.sh``), one of the 128 rows of bank, pin group, corner and check
+  differs by 10.5 ps (a ``u_bank3`` payload read at FF, with 647 ps of slack) and the rest by at most 8.8 ps. The
+  flat figure is the one of record.
 * The bank's LEF blocks M1 to M5 over the bank, with signal pins on M4 and supply pins on M5.
 * The strip has no LEF or Liberty view of its own yet. It is timed flat from the netlists and SPEF of both levels.
 * One extraction rule set serves every corner, since ASAP7 has one. Crosstalk is not analysed, and ASAP7 has no
@@ -331,8 +320,9 @@ The views leave out the following.
 Status
 ------
 
-Both levels of release 1.0 are signed off. The misses and weaknesses that bear on integration are listed here, and
-the open miss is kept with its figure in the project's pending list.
+The bank of run release-1.1 is signed off; the strip is not, since its drc fails on 9 width markers from the strip
+clock rule, and release 1.0 remains the signed-off layout of record. The misses and weaknesses that bear on
+integration are listed here, and the open miss is kept with its figures in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -341,12 +331,16 @@ the open miss is kept with its figure in the project's pending list.
    * - Item
      - Figure
      - Run
-   * - Flat skew at SS over every flop and macro clock pin, against 100 ps
-     - 100.8 ps
-     - release-1
-   * - Bank hold at FF, with 4 to 6 ps less in a bank timed flat than alone
-     - +5.3 ps alone, +6.7 ps as the strip's worst flat
-     - release-1
+   * - The strip's drc: M6 and M7 wires of the strip clock structure in the non-preferred direction at twice the
+       minimum width (M6.W.3, M7.W.3), from the clock rule's double width on those layers
+     - 9 markers in the 56 windows that the deck ran on
+     - release-1.1
+   * - Bank setup at SS after its ECO stage, with thirty ends within 15 ps (wakeup ready bits, ``occ_count``)
+     - +0.6 ps
+     - release-1.1
+   * - Hold at FF, the strip's worst timed flat
+     - +8.0 ps
+     - release-1.1
    * - Static IR drop of the top level when the M9 straps are fed at points every 21.6 um instead of along their length
      - 2.03% (VDD), 1.96% (VSS), on the first pass's layout
      - top-route-2 record

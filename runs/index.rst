@@ -26,4 +26,9 @@ top-route-3      bauxite_iq  GDS, flat check  +23 flat   0          -3    0     
 top-route-3      bauxite_iq  GDS, sign-off    +18 flat   0          +6    0           0    trial 3: skew 80.1, slew misses
 bank-route-3     iq_bank     GDS, sign-off    -8         -36        +8    0           0    2291 (sign-off)
 top-route-4      bauxite_iq  GDS, part sign.  +31 flat   0          -4    0           0    run 2: skew 50.7 ps at SS
+top-route-5      bauxite_iq  GDS, flat check  +17 flat   0          +0    0           0    run 1: input hold margin
+top-route-5      bauxite_iq  GDS, flat check  +21 flat   0          -2    0           0    run 2: crossing guides
+release-1.1      iq_bank     GDS, ECO, sign.  +1         0          +8    0           0    2292 (sign-off)
+release-1.1      bauxite_iq  GDS, sign-off    +21        0          +8    0           9    spine, drc fails (M6/M7.W.3)
+release-1.1      both        own checks       +39 flat   0          +8    n/a         n/a  skew 55.6 ps at SS
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

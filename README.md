@@ -10,112 +10,102 @@ their mirror images.
 
 ![bauxite_iq routed](doc/images/bauxite_iq_route.png)
 
-The routed strip, signal layers M2 to M7 (release-1): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
+The routed strip, signal layers M2 to M7 (release-1.1): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
 routed bank is in `doc/images/iq_bank_route.png`.
 
-Release 1.0 is the layout of run release-1: `make signoff` from a clean checkout of commit 0f1da95, with the
-sign-off figures recorded at commit b51c580. Both levels are routed to GDS with no routing, DRC or LVS violation,
-and `signoff run --release` gives SIGNOFF PASS at both levels.
-Of the project's own checks on the final layouts, flat timing closes setup and hold at SS and FF in both modes on
-every bank-to-spine and spine-to-bank path, and the one miss is the flat clock skew at SS, 100.8 ps against 100 ps.
-It is listed in `signoff/pending` with its cause. The flow at the head of the repository has moved on towards
-release 1.1 (section Towards release 1.1) and no longer builds release 1.0; commit 0f1da95 does.
+Run release-1.1 is the candidate for release 1.1: `make signoff` from a clean checkout of commit aab048d, with the
+sign-off figures recorded at commits 169f894 (bank) and af33caf (strip). The bank signs off: `signoff run --release`
+gives SIGNOFF PASS. The strip passes every check but one, drc, which fails on 9 width markers (M6.W.3, M7.W.3)
+where the long nets of the new strip clock structure jog on M6 and M7 with the double width of their non-default
+rule; `signoff/pending` lists them, so the strip's verdict is SIGNOFF OPEN and it is not signed off. The project's
+own checks all pass on the final layouts: flat timing closes setup and hold at SS and FF in both modes on every
+bank-to-spine and spine-to-bank path, the flat skew is 55.6 ps at SS against 100 ps, and the bank port budgets
+hold on both sides. Release 1.0 (section Release 1.0, commit 0f1da95) remains the signed-off layout of record until
+the rule is mended and the build is run again.
 
 ## Targets and results
 
-Every figure is from release-1 (sign-off of both levels and `make own` on its layouts), at the corners named.
+Every figure is from release-1.1 (sign-off of both levels and `make own` on its layouts), at the corners named;
+release 1.0's figure follows where it differs.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup +3.9 ps |
-| Hold, bank, every corner | met | +5.3 ps at FF |
-| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +24.1 ps at SS |
-| Hold, strip, every corner | met | +7.0 ps at FF |
-| Flat timing of the strip, SS and FF, both modes | met | setup +12.3 ps (SS), hold +6.7 ps (FF); every bank-to-spine and spine-to-bank group met |
-| Flat insertion delay from `clk` | at most 595 ps | 454.1 ps at SS, 303.6 ps at FF |
-| Flat skew over all flops and macro clock pins | at most 100 ps | **100.8 ps at SS** (missed), 83.5 ps at FF |
-| Bank latency, published against flat | within 15 ps | within 4.3 ps at SS and 1.1 ps at FF, all four banks |
-| Hold-buffer area, both levels | under 10% of cell area | 4.7% of the strip (bank 4.0%, top 6.9%) |
-| SLVT share of cells | at most 28% | 12.1% of the strip (bank 16.4%, top 0.4%) |
-| Bank utilization | 52% | 52.11% at the floorplan, 57.64% routed |
-| Channels between partitions | at most 12 um | outer 8.0 um; the spine has none of its own |
-| Strip shape | about 5:1 | 392.688 x 69.930 um, 5.6:1 |
-| Scan shift through every chain | every chain | pass: 8 chains in the bank, 44 in the strip |
-| No unknown control output after reset (Icarus, four-state) | none | pass at both levels |
-| Routing, DRC, LVS | clean | clean at both levels |
-| Static IR drop | 1% bank, 2% top | bank 0.92%; top 1.65%, fed over the whole M9 straps |
-| Electrical rules (slew, capacitance, port buffers) | met | met at both levels |
-| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; none differs by more than 10 ps |
-| Sustained issue rate | at least 3.96 a cycle | 4.0025 (`+test=workload`) |
-| Peak issue | 6 a cycle | 6 (`+test=peak`) |
-| Bank cells | about 21,000 (estimate) | 12,689 synthesized, 14,996 placed, at `ENTRIES` = 32, the largest accepted |
-| Mutants, coverage, gate-level simulation | pass | pass at both levels (gate-level 24 of 24) |
-
-Figures that rest on the payload macro's typical-only view (10% derate) are estimates. The record of the run, with
-the hold buffers by bank and direction, the latency of each instance and the budgets against the flat strip, is
-`runs/release-1.rst`. The hand-off notes are `doc/integration.rst`.
-
-Closed in this release: the wakeup setup miss of the bank (budgets split at the compares), the bank's macro-input
-hold, the strip's slew, capacitance and `scan_out` port buffers, and the flat setup miss on `fl_rob`. Open: the
-flat skew at SS (0.8 ps over), from the lane 2 dispatch register, which is clocked one trunk net early for the
-`dsp_` input budget, and from `u_bank1`, whose clock pin the top tree reaches 20 to 30 ps after the other banks'.
-A review of the split budgets found that the bank's port delays keep no reserve for clock derate beyond the
-common point, so the budgets alone do not guarantee flat closure, and that the far tags' budget row is inconsistent
-(Bauxite-IQ design review, rows 16 to 18); flat timing closes on release-1 regardless. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid feeds the M9 straps at points every
-21.6 um instead of along their length (first-pass trial); bank mutant 97 survives but needs a reset shorter than
-the specified 36 cycles; the same bank RTL synthesized twice differed by 14 cells; a flush does not clear a
-tag-slot hold, so a younger latency-1 uop can lose two cycles (performance only); the `BANK_EN` and reset-state
-synchronizers have no reset and need `pclk` running during reset. The release-1 manifest names its commit "with
-uncommitted changes" because the bank's `--record` run had rewritten `runs/signoff.csv` in the clone before the
-manifest was written; the manifest script now names the changed files.
-
-## After release 1.0
-
-Run top-route-3 (`runs/top-route-3.rst`) holds three attempts at the flat skew, each from the release-1 placement
-and bank, and none gives a layout that meets every check:
-
-| Attempt | Flat skew SS / FF (ps) | Flat setup SS, hold FF (ps) | What failed |
+| Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| 1: buffers of its own for the late `u_bank1` clock pin | 79.9 / 60.6 | +16.1, +5.7 | one slew miss, 338 ps, a `u_bank3` output whose repair buffer legalization had moved across `u_bank2` |
-| 2: 1, and a repeater in the outer channel for each outer-bank output | **101.0** / 82.7 | +23.2, **-2.7** | the changed placement made the clock net across `u_bank1` detour in routing, so `u_bank0`'s pin came late |
-| 3: 1, and a buffer beside the pin for each bank output over the slew margin after global routing | 80.1 / 61.3 | +17.8, +5.6 | sign-off slew: 1 pin at SS (320.8 ps, a spine net into `u_bank3`), 11 at FF (to 332.6 ps, a dispatch select net) |
+| Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup +0.6 ps (after the bank's ECO stage) | +3.9 ps |
+| Hold, bank, every corner | met | +8.4 ps at FF | +5.3 ps |
+| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +21.4 ps at SS | +24.1 ps |
+| Hold, strip, every corner | met | +8.5 ps at FF | +7.0 ps |
+| Flat timing of the strip, SS and FF, both modes | met | setup +38.9 ps (SS), hold +8.0 ps (FF); every bank-to-spine and spine-to-bank group met | +12.3 / +6.7 ps |
+| Flat insertion delay from `clk` | at most 595 ps | 466.5 ps at SS, 299.5 ps at FF | 454.1 / 303.6 ps |
+| Flat skew over all flops and macro clock pins | at most 100 ps | **55.6 ps at SS**, 46.7 ps at FF | **100.8** / 83.5 ps |
+| Bank latency, published against flat | within 15 ps | within 0.7 ps at SS and 1.9 ps at FF, all four banks | 4.3 / 1.1 ps |
+| Bank port budgets, spine's side (`scripts/boundary_budgets.tcl`) | every group | every group met; tightest the near tags, 14.9 ps inside their spine limit | 9 of 10 input groups missed |
+| Hold-buffer area, both levels | under 10% of cell area | 4.80% of the strip (bank 3.73%, top 7.94%) | 4.7% |
+| SLVT share of cells | at most 28% | 14.71% of the strip (bank 19.91%, top 0.74%) | 12.1% |
+| Bank utilization | 52% | 52.25% at the floorplan, 58.53% routed | 52.11% / 57.64% |
+| Channels between partitions | at most 12 um | outer 8.0 um; the spine has none of its own | same |
+| Strip shape | about 5:1 | 392.688 x 69.930 um, 5.6:1 | same |
+| Scan shift through every chain | every chain | pass: 8 chains in the bank, 44 in the strip | pass |
+| No unknown control output after reset (Icarus, four-state) | none | pass | pass |
+| Routing, DRC, LVS | clean | bank clean; strip routing and LVS clean, **drc: 9 width markers** (M6.W.3, M7.W.3) from the strip clock rule | clean |
+| Static IR drop | 1% bank, 2% top | bank 0.93%; top 1.68%, fed over the whole M9 straps | 0.92%, 1.65% |
+| Electrical rules (slew, capacitance, port buffers) | met | met at both levels; bank inputs held to 150 ps of slew | met |
+| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; one differs by 10.5 ps (a `u_bank3` payload read at FF with 647 ps of slack), the rest by at most 8.8 ps | within 10 ps |
+| Sustained issue rate | at least 3.96 a cycle | 4.0025 (`+test=workload`) | same |
+| Peak issue | 6 a cycle | 6 (`+test=peak`) | same |
+| Bank cells | about 21,000 (estimate) | 12,689 synthesized, 15,124 placed, at `ENTRIES` = 32, the largest accepted | 14,996 placed |
+| Mutants, coverage, gate-level simulation | pass | pass at both levels | pass |
 
-The three were flow settings, off by default, and are removed now that the strip clock and the crossings are
-built before placement (below); their record stays in `runs/top-route-3.rst`. What limited them is the nets that
-cross the inner banks, clock and signal, whose buffers have no place over a bank and whose routed length is known
-only after routing.
+Figures that rest on the payload macro's typical-only view (10% derate) are estimates. The record of the run is
+`runs/release-1.1.rst`; the hand-off notes are `doc/integration.rst`.
 
-## Towards release 1.1
+Closed by this build: the flat skew, the bank port budgets that kept no reserve (Bauxite-IQ design review, rows
+16 to 18), and the slew at bank inputs after crossings that global routing had zigzagged. Open: the strip's drc
+(the clock rule's double width on M6 and M7, in `signoff/pending`). The bank closes setup
+with 0.6 ps to spare at SS, its wakeup ready bits and flush count within 15 ps on thirty ends, so a change to the
+bank's logic or budgets will need closure work again. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if
+the chip grid feeds the M9 straps at points every 21.6 um instead of along their length (first-pass trial); bank
+mutant 97 survives but needs a reset shorter than the specified 36 cycles; the same bank RTL synthesized twice
+differed by 14 cells; a flush does not clear a tag-slot hold, so a younger latency-1 uop can lose two cycles
+(performance only); the `BANK_EN` and reset-state synchronizers have no reset and need `pclk` running during
+reset; the scan order is reported by the flow but is not part of the hand-off; the top's placement report runs with
+`-allow_congestion`; `scan_en` reaches the inner banks with up to 200 ps of slew, within the cells' own limit but
+over the 150 ps that the functional inputs are held to; the top's ECO stage is no remedy for a net that crosses a
+bank.
 
-The default flow now builds the strip for the skew before placement, and the bank against budgets that add up
-(Bauxite-IQ specification, sections Clocking, Floorplan and Timing across the boundary):
+## What release 1.1 changed
+
+Release 1.0 missed the flat skew by 0.8 ps. Run top-route-3 (`runs/top-route-3.rst`) holds three attempts that
+repaired the clock and the crossing nets after placement; each reached about 80 ps and broke another check, since
+the nets that cross the inner banks have no place for a buffer over a bank and their routed length is known only
+after routing. Release 1.1 builds the strip for the skew before placement instead, and the bank against budgets that
+add up (Bauxite-IQ specification, sections Clocking, Floorplan and Timing across the boundary):
 
 * a clock structure of its own from the spine's centre to the four bank pins, alike in cells, wire and load for
-  every bank and kept from the tree builder (`flow/scripts/top_strip_clock.tcl`);
+  every bank and kept from the tree builder (`flow/scripts/top_strip_clock.tcl`; run top-route-4);
 * a repeater at the inner bank's spine edge for each of the 456 spine nets into an outer bank, before global
-  placement (`flow/scripts/top_crossing.tcl`), and BUFx6f output drivers in the bank, checked at 25 fF;
+  placement (`flow/scripts/top_crossing.tcl`), BUFx6f output drivers in the bank, checked at 25 fF, and, before
+  detailed routing, one straight M6 run over the inner bank for every crossing that global routing zigzags
+  (`flow/scripts/top_crossing_guides.tcl`; run top-route-5);
 * port budgets that split each row into a spine limit, a reserve of 40 to 55 ps and the bank share, with a 150 ps
   slew bound at every bank input in the views, held in the top's repair by data checks at the bank pins
-  (`flow/scripts/top_budgets.tcl`) and checked on the flat strip by `scripts/boundary_budgets.tcl`.
+  (`flow/scripts/top_budgets.tcl`) and checked on the flat strip by `scripts/boundary_budgets.tcl`;
+* the bank closed by its ECO stage on the routed database, now part of `make signoff` (run bank-route-3);
+* the top's repairs hold the inputs timed from `clk` 12 ps below their zero minimum delay, since flat timing counts
+  them from a bank flop that is clocked earlier than the spine's reference (run top-route-5).
 
-Runs bank-route-3 and top-route-4 (`runs/`), on six threads, from synthesis:
+No dispatch lane is clocked early any more, and the bank's macro clock pins stay where the tree builder puts them;
+the specification's section Clocking gives the reasons.
 
-| Figure | Release 1.0 | This flow (run) |
-|---|---|---|
-| Flat skew, SS / FF | 100.8 / 83.5 ps | **50.7 / 36.0 ps** (top-route-4, run 2) |
-| Bank clock pins, spread at SS | 30.8 ps | 1.0 ps (top-route-4, run 2) |
-| Flat setup SS, hold FF | +12.3, +6.7 ps | +30.8, **-4.1 ps** (top-route-4, run 2; `dsp_payload` inputs) |
-| Budget check, spine's side | fails in 9 of 10 input groups | passes in every group (top-route-4, run 2) |
-| Strip sign-off (checks run: grid, equiv, parasitics, electrical, slack, clocks, routing, lvs, corners, sdc, macros, ir, power) | pass | pass; setup +17.7 ps, hold +5.0 ps (top-route-4, run 2); drc and gatesim not run |
-| Bank sign-off | pass, setup +3.9 ps | **fail, setup -7.5 ps** at SS, 28 other checks pass (bank-route-3) |
+## Release 1.1 candidate
 
-The routed strip of top-route-4, run 2, is `doc/images/bauxite_iq_route_top_route_4.png` (`make top-image-final`).
+| Item | Value |
+|---|---|
+| Commit of the build | aab048d (`make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1.1`, clean clone, 170 min) |
+| Commits of the record | 169f894 (the bank's recorded figures) and af33caf (the strip's figures and pending list); later commits add documents only |
+| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), «TOPRELEASE» |
+| Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS (from its ECO stage), netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` |
 
-So `make signoff` at this commit is expected to fail at the bank; it has not been run from a clean checkout. The
-bank ECO stage's new setup step reaches +3.3 ps on that bank but leaves 42 corner-spacing errors from its
-incremental route. Open for release 1.1: the bank's setup, the flat hold at FF on the `dsp_` inputs, the strip's drc
-and gate-level simulation on the new layout, and the clean-checkout release run. `signoff/pending` lists the three
-misses. Design review rows 16 to 18 stay open until that run.
+`make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
 
 ## Release 1.0
 
@@ -126,7 +116,7 @@ misses. Design review rows 16 to 18 stay open until that run.
 | Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), SIGNOFF PASS bauxite_iq (30 passed) |
 | Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS, netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` |
 
-`make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
+A clean clone of commit 0f1da95 rebuilds it with `make signoff` and then `make`; later commits build release 1.1.
 
 ## Using it
 
