@@ -119,8 +119,9 @@ Clocks
 pins are fed by a structure of their own, built after the power grid and kept from the tree builder: a BUFx16f root
 near the spine's centre, two BUFx16f halves, each driving one outer bank's pin buffer across the inner bank on its
 side and the other inner bank's across the spine over 177.6 um, and a BUFx12f beside each bank pin. The long nets
-run on M6 along the pins' row under guides of their own, with double spacing and, on M6 and M7, double width
-(Bauxite-IQ specification, section Clocking). The tree builder connects the root to the top tree and balances the
+run on M6 along the pins' row under guides of their own, with double spacing at the default width (Bauxite-IQ
+specification, section Clocking; release-1.1 was built with double width on M6 and M7, see section Status).
+The tree builder connects the root to the top tree and balances the
 spine's registers against the bank pins plus the bank's published latency. No spine register is clocked early.
 
 ===========================================================  ========  ========  ========  =======  ============

@@ -252,8 +252,8 @@ for the outer banks, on the spine side for the inner banks. Two BUFx16f halves n
 one outer bank's pin buffer across the inner bank on its side and the other inner bank's across the spine, so
 both branches of each half's net are 177.6 um long with the same load, and a BUFx16f root midway between the halves
 feeds both. Every bank pin therefore sees the same cells, wire and load, and the strip's mirror symmetry keeps the
-halves alike. The long nets run on M6 along the pins' row, under guides of their own, with double spacing and,
-on M6 and M7, double width, and no repair may touch them. The tree builder connects the root to its own tree and
+halves alike. The long nets run on M6 along the pins' row, under guides of their own, with double spacing at the default
+width, and no repair may touch them. The tree builder connects the root to its own tree and
 balances the spine's registers against the bank pins plus the bank's published latency. On release-1, where the
 tree builder had clustered the bank pins with nearby sinks, an inner bank's pin came 27 ps after the others and the
 flat skew read 100.8 ps. With the structure the four pins arrived within 1.0 ps of each other at SS and 1.1 ps at
@@ -261,7 +261,7 @@ FF, each branch from the root's input taking 99.1 to 100.2 ps at SS and 63.4 to 
 On release-1.1 the pins arrive at 205.0 to 208.7 ps at SS and 130.7 to 134.4 ps at FF, and the flat skew over every
 flop and macro clock pin is 55.6 ps at SS and 46.7 ps at FF. The rule of those nets doubles the width on M6 and M7,
 which breaks the width rules M6.W.3 and M7.W.3 where the nets jog in the non-preferred direction (release-1.1,
-9 markers); the rule is to keep the default width and the double spacing.
+9 markers); the rule therefore keeps the default width on every layer with the double spacing (top-route-6).
 Each bank has one tree, from its ``clk`` pin through the bank's root clock gate to its flops and its macro clock
 pins. The macros' ``rclk`` and ``wclk`` are sinks of the register tree and are balanced with the flops beside them,
 with no separate macro tree. The bank publishes in its Liberty view the latency from ``clk`` to its flops and macro

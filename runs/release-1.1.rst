@@ -58,13 +58,16 @@ on M6 and M7 (``flow/scripts/top_strip_clock.tcl``), so every jog and via landin
 non-preferred direction is twice the minimum width. The deck ran on 56 of the die's 280 windows, so the rest of the
 structure may hold more. The flow's detailed router reported no violation, and the run of top-route-4 that
 introduced the structure did not run drc. The markers are listed in ``signoff/pending``; the fix is a rule with the
-default width on every layer and double spacing, which needs the strip built again.
+default width on every layer and double spacing, which needs the strip built again. The strip's ``--release`` run
+marks both markers as open under their pending rows and still fails: a release run does not accept open items.
+Run top-route-6 routed this strip again with that rule and cleared both rules in the same windows; the flow now
+uses it.
 
 The bank's figures were committed (169f894) and ``signoff run --release`` run on the same build from a checkout of
 that commit, then the strip's with its pending rows (af33caf)::
 
     SIGNOFF PASS iq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    «TOPRELEASE»
+    SIGNOFF FAIL bauxite_iq (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing
 -----------

@@ -261,15 +261,15 @@ foreach half $halves {
 }
 [$root findITerm A] connect $clock_net
 
-# Double spacing keeps the neighbours' coupling off the long branches, and double width on M6 and M7 halves the
-# resistance of their runs. Below M6 the width stays at the default: there double width left 27 Rect Only
-# violations at the via stacks that the detailed router could not clear. The nets are dont_touch so that no repair
-# buffers or resizes them; the root stays free until the tree is built, because the tree builder reconnects its
-# input.
+# Double spacing keeps the neighbours' coupling off the long branches. Every layer keeps the default width: double
+# width below M6 left 27 Rect Only violations at the via stacks that the detailed router could not clear, and on M6
+# and M7 it broke the width rules M6.W.3 and M7.W.3 (no even multiple of the minimum width in the non-preferred
+# direction) at the nets' jogs (release-1.1, 9 markers). The nets are dont_touch so that no repair buffers or resizes
+# them; the root stays free until the tree is built, because the tree builder reconnects its input.
 # the new cells join the supplies before dont_touch, which global_connect would pass over
 global_connect
 
-create_ndr -name clk_strip -spacing *2 -width {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2}
+create_ndr -name clk_strip -spacing *2 -width {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *1 M7 *1}
 set structure [concat [list $root] $halves $drivers]
 foreach inst $structure {
   assign_ndr -ndr clk_strip -net [[[$inst findITerm Y] getNet] getName]

@@ -20,8 +20,10 @@ where the long nets of the new strip clock structure jog on M6 and M7 with the d
 rule; `signoff/pending` lists them, so the strip's verdict is SIGNOFF OPEN and it is not signed off. The project's
 own checks all pass on the final layouts: flat timing closes setup and hold at SS and FF in both modes on every
 bank-to-spine and spine-to-bank path, the flat skew is 55.6 ps at SS against 100 ps, and the bank port budgets
-hold on both sides. Release 1.0 (section Release 1.0, commit 0f1da95) remains the signed-off layout of record until
-the rule is mended and the build is run again.
+hold on both sides. Release 1.0 (section Release 1.0, commit 0f1da95) remains the signed-off layout of record. The
+flow now gives the clock structure the default width with double spacing; run top-route-6, which routed this strip
+again with that rule, cleared both rules in the same drc windows, but the strip has not yet been built with it from
+a clean checkout, so the release run is still to be repeated.
 
 ## Targets and results
 
@@ -60,7 +62,8 @@ Figures that rest on the payload macro's typical-only view (10% derate) are esti
 
 Closed by this build: the flat skew, the bank port budgets that kept no reserve (Bauxite-IQ design review, rows
 16 to 18), and the slew at bank inputs after crossings that global routing had zigzagged. Open: the strip's drc
-(the clock rule's double width on M6 and M7, in `signoff/pending`). The bank closes setup
+(the clock rule's double width on M6 and M7, in `signoff/pending`; the flow's rule is mended, top-route-6, and the
+clean-checkout build is to be repeated). The bank closes setup
 with 0.6 ps to spare at SS, its wakeup ready bits and flush count within 15 ps on thirty ends, so a change to the
 bank's logic or budgets will need closure work again. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if
 the chip grid feeds the M9 straps at points every 21.6 um instead of along their length (first-pass trial); bank
@@ -102,7 +105,7 @@ the specification's section Clocking gives the reasons.
 |---|---|
 | Commit of the build | aab048d (`make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1.1`, clean clone, 170 min) |
 | Commits of the record | 169f894 (the bank's recorded figures) and af33caf (the strip's figures and pending list); later commits add documents only |
-| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), «TOPRELEASE» |
+| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), SIGNOFF FAIL bauxite_iq (29 passed, drc failed; the two markers' rows are open in `signoff/pending`, which a release run does not accept) |
 | Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS (from its ECO stage), netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` |
 
 `make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
