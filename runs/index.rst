@@ -28,8 +28,8 @@ bank-route-3     iq_bank     GDS, sign-off    -8         -36        +8    0     
 top-route-4      bauxite_iq  GDS, part sign.  +31 flat   0          -4    0           0    run 2: skew 50.7 ps at SS
 top-route-5      bauxite_iq  GDS, flat check  +17 flat   0          +0    0           0    run 1: input hold margin
 top-route-5      bauxite_iq  GDS, flat check  +21 flat   0          -2    0           0    run 2: crossing guides
-release-1.1      iq_bank     GDS, ECO, sign.  +1         0          +8    0           0    2292 (sign-off)
-release-1.1      bauxite_iq  GDS, sign-off    +21        0          +8    0           9    spine, drc fails (M6/M7.W.3)
-release-1.1      both        own checks       +39 flat   0          +8    n/a         n/a  skew 55.6 ps at SS
+release-1.1-rc1  iq_bank     GDS, ECO, sign.  +1         0          +8    0           0    2292 (sign-off)
+release-1.1-rc1  bauxite_iq  GDS, sign-off    +21        0          +8    0           9    spine, drc fails (M6/M7.W.3)
+release-1.1-rc1  both        own checks       +39 flat   0          +8    n/a         n/a  skew 55.6 ps at SS
 top-route-6      bauxite_iq  route, drc       +39 flat   0          +8    0           0    clock rule at default width
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

@@ -10,19 +10,19 @@ bauxite_iq,bench_starve_max_wait,4
 bauxite_iq,bench_steady_end_ns,2793
 bauxite_iq,bench_steady_start_ns,441
 bauxite_iq,bench_uops,9320
-bauxite_iq,cell_area_um2,3114.58
+bauxite_iq,cell_area_um2,3112.83
 bauxite_iq,core_area_um2,27248.6
 bauxite_iq,die_area_um2,27460.7
 bauxite_iq,excepted_endpoints,148
 bauxite_iq,exceptions,9
-bauxite_iq,hold_slack_ns,0.008495
+bauxite_iq,hold_slack_ns,0.008381
 bauxite_iq,max_delays_ns,1.176
 bauxite_iq,period_ns,1.176
-bauxite_iq,power_mw,132.638
-bauxite_iq,setup_slack_ns,0.021379
+bauxite_iq,power_mw,132.604
+bauxite_iq,setup_slack_ns,0.021571
 bauxite_iq,synth_cells,16638
 bauxite_iq,timed_endpoints,14456
-bauxite_iq,wire_length_um,319271
+bauxite_iq,wire_length_um,319063
 iq_bank,bench_apb_max_wait,5
 iq_bank,bench_cycles,2528
 iq_bank,bench_flushes,225

@@ -1,5 +1,11 @@
-release-1.1: both levels from a clean checkout, signed off
-==========================================================
+release-1.1-rc1: both levels from a clean checkout, the strip's drc open
+=======================================================================
+
+This run was made under the name release-1.1 (its manifest and runs/signoff.csv rows carry that name) and is the
+first build of release 1.1. Its strip failed drc, so the release was built again from a clean checkout once the
+strip clock rule was mended; that run is release-1.1 (``runs/release-1.1.rst``). This record is kept as it was
+written, with the folder of its excerpts renamed.
+
 
 ``make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1.1`` was run in a fresh clone of commit aab048d, with
 ``build/`` a link to an empty folder under /var/cache. It built the bank from synthesis to GDS and through its ECO
@@ -30,7 +36,7 @@ Sign-off
 --------
 
 =====================================  ==============  ==============  ==============  ==============
-Figure                                 release-1       release-1.1     release-1       release-1.1
+Figure                                 release-1       release-1.1-rc1 release-1       release-1.1-rc1
                                        (bank)          (bank)          (strip)         (strip)
 =====================================  ==============  ==============  ==============  ==============
 Setup WNS at SS (ps)                   +3.9            +0.6            +24.1           +21.4
@@ -50,7 +56,7 @@ With ``--record`` the runs wrote their figures to runs/signoff.csv::
     SIGNOFF PASS iq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL bauxite_iq (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
-The strip's drc found 9 markers of two width rules (``runs/release-1.1/bauxite_iq_drc.txt``): 3 of M6.W.3 (an M6
+The strip's drc found 9 markers of two width rules (``runs/release-1.1-rc1/bauxite_iq_drc.txt``): 3 of M6.W.3 (an M6
 wire in the vertical, non-preferred direction may not be an even multiple of the minimum width) and 6 of M7.W.3
 (the same for M7 horizontally), all between x = 236.0 and 241.0 um at y = 34.1 to 34.5 um, the row of the strip
 clock structure's guided M6 runs beside its east half driver. The structure's non-default rule doubles the width
@@ -73,7 +79,7 @@ Flat timing
 -----------
 
 ``make own`` on the layouts of this build (``scripts/flat_timing.sh``, four threads; the reports' heads are in
-``runs/release-1.1/``). Worst slack in ps, with the number of endpoints in each group.
+``runs/release-1.1-rc1/``). Worst slack in ps, with the number of endpoints in each group.
 
 =================  ======  ========  ========  ========  ========  ==========  ==========
 Group              Ends    Setup SS  Hold SS   Setup FF  Hold FF   Hold shift  Hold shift
@@ -109,7 +115,7 @@ Budgets
 -------
 
 ``scripts/boundary_budgets.tcl`` on the flat strip at SS passes in every group
-(``runs/release-1.1/budgets_slow_func.txt``; the table is in the Bauxite-IQ integration notes, section Bank port
+(``runs/release-1.1-rc1/budgets_slow_func.txt``; the table is in the Bauxite-IQ integration notes, section Bank port
 budgets). The spine meets its limits with 14.9 ps on the near tags, 25.0 ps on their valid bits, 31.9 ps on the
 dispatch sources, 25.7 ps on ``wr_payload``, 40.6 ps on ``tag_far_`` and 23.9 ps on ``fl_``; the slowest first cell
 behind a bank input reads 117.8 ps (``wr_payload``) against the 150 ps bound. Every output group keeps its share
