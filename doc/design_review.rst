@@ -149,7 +149,7 @@ are not yet fixed.
        views as ``max_transition``, and the reserve pays for that bound: 40 to 55 ps by group.
      - release-1 (reserve measurement, specification section Timing across the boundary); release-1.1: the bank
        signs off with these port delays (setup +0.6 ps at SS, after its ECO stage), every input group meets its
-       spine limit (the near tags tightest, 14.9 ps inside it), and flat timing closes every spine-to-bank group (worst setup +57.7 ps at SS into ``u_bank3``, worst hold +31.1 ps at FF)
+       spine limit (``wr_payload`` tightest, 9.9 ps inside it), and flat timing closes every spine-to-bank group (worst setup +64.0 ps at SS into ``u_bank3``, worst hold +32.2 ps at FF)
    * - 17
      - The spine shares of the boundary table are not what the spine is held to. The spine's limit at a bank pin is
        the port delay, so the near tags arrive at 738.7 ps against a 470 ps share and the "after skew" column (92.5
@@ -162,7 +162,7 @@ are not yet fixed.
        Release-1 misses in every input group but ``en``. In the top's flow, setup data checks from each bank's
        ``clk`` pin to its inputs (``flow/scripts/top_budgets.tcl``) hold the spine to the limits in every repair
        after the tree (top-route-4).
-     - release-1 (budget check), top-route-4; release-1.1: the budget check passes in every group (tightest the near tags, 14.9 ps inside their limit, and ``nom_``, 31.9 ps)
+     - release-1 (budget check), top-route-4; release-1.1: the budget check passes in every group (tightest ``wr_payload``, 9.9 ps inside its limit, and ``nom_``, 35.2 ps)
    * - 18
      - The row registered in the spine gives the bank 500 ps in the sum table, but its 300 ps input delay gives the
        bank 876 ps. The far tags reach the banks at 468.7 ps over the inner bank against that 300 ps.
@@ -171,8 +171,8 @@ are not yet fixed.
        616 ps. ``fl_`` has 290 and 330 ps (bank 846 ps), ``en`` and ``rst_n`` 445 and 500 ps (bank 676 ps). On
        release-1 the spine meets the ``tag_far_`` limit with 46.3 ps and the ``fl_`` limit with 7.8 ps. The bank
        of bank-route-3 misses the new ``fl_`` budget by 2.2 ps, on the occupancy count after a flush.
-     - release-1 (budget check), bank-route-3; release-1.1: the spine meets the ``tag_far_`` limit with 40.6 ps
-       and the ``fl_`` limit with 23.9 ps, and the bank's ECO stage closes the ``fl_`` budget into ``occ_count[4]``
+     - release-1 (budget check), bank-route-3; release-1.1: the spine meets the ``tag_far_`` limit with 40.3 ps
+       and the ``fl_`` limit with 30.0 ps, and the bank's ECO stage closes the ``fl_`` budget into ``occ_count[4]``
        (+1.8 ps at SS)
    * - 19
      - ``gnt_valid`` had no row in the sum table after the wakeup rows were split.

@@ -120,17 +120,18 @@ pins are fed by a structure of their own, built after the power grid and kept fr
 near the spine's centre, two BUFx16f halves, each driving one outer bank's pin buffer across the inner bank on its
 side and the other inner bank's across the spine over 177.6 um, and a BUFx12f beside each bank pin. The long nets
 run on M6 along the pins' row under guides of their own, with double spacing at the default width (Bauxite-IQ
-specification, section Clocking; release-1.1 was built with double width on M6 and M7, see section Status).
+specification, section Clocking; the first build of release 1.1, release-1.1-rc1, had double width on M6 and M7
+and failed drc on it).
 The tree builder connects the root to the top tree and balances the
 spine's registers against the bank pins plus the bank's published latency. No spine register is clocked early.
 
 ===========================================================  ========  ========  ========  =======  ============
 Quantity (ps)                                                SS        TT        FF        Limit    Run
 ===========================================================  ========  ========  ========  =======  ============
-Insertion from ``clk``, largest late arrival                 466.5               299.5     595      release-1.1
-Skew over every flop and macro clock pin, flat               55.6                46.7      100      release-1.1
-Bank pins, late arrival from ``clk``, four banks             205.0 to            130.7 to           release-1.1
-                                                             208.7               134.4
+Insertion from ``clk``, largest late arrival                 465.1               298.1     595      release-1.1
+Skew over every flop and macro clock pin, flat               55.2                46.0      100      release-1.1
+Bank pins, late arrival from ``clk``, four banks             204.1 to            130.1 to           release-1.1
+                                                             206.2               132.3
 Bank latency, ``clk`` pin to flops and macro pins, mean      211.8     158.9     129.2              release-1.1
 Bank latency, minimum and maximum                            205.4,    152.7,    121.6,             release-1.1
                                                              249.9     191.9     159.7
@@ -216,17 +217,17 @@ worst slack of any path from or to the group, timed flat on the netlists and ext
 =================  ====  ============================  ==========  ==========  ==========
 Group              Dir   Budget                        Setup, SS   Hold, SS    Hold, FF
 =================  ====  ============================  ==========  ==========  ==========
-``dsp_``           in    530 ps after ``clk``          128.9       39.5        9.4
-``fl_``            in    530 ps after ``clk``          38.9        38.8        12.7
-``ld_``            in    590 ps after ``clk``          267.6       72.9        14.7
-``crd_count``      out   470 ps before the next clk    486.1       128.8       69.2
-``iss_``           out   470 ps before the next clk    440.6       85.8        36.9
-``wk_``            out   470 ps before the next clk    263.7       171.0       90.2
-``apb_`` inputs    in    5 ns after ``pclk``           4,610.5     36.5        11.4
-``apb_`` outputs   out   5 ns before ``pclk``          4,721.3     91.4        44.5
-``scan_in``        in    half the period of its clock  201.7       33.4        11.1
-``scan_out``       out   half the period of its clock  211.2       99.4        43.0
-``rst_n``          in    at most 1.176 ns of wire      1,169.9     n/a         n/a
+``dsp_``           in    530 ps after ``clk``          129.3       39.9        10.1
+``fl_``            in    530 ps after ``clk``          37.5        38.7        12.0
+``ld_``            in    590 ps after ``clk``          266.7       73.4        15.0
+``crd_count``      out   470 ps before the next clk    483.9       128.6       69.0
+``iss_``           out   470 ps before the next clk    437.9       84.8        36.2
+``wk_``            out   470 ps before the next clk    263.1       168.9       88.9
+``apb_`` inputs    in    5 ns after ``pclk``           4,605.9     36.3        11.3
+``apb_`` outputs   out   5 ns before ``pclk``          4,717.3     91.7        44.1
+``scan_in``        in    half the period of its clock  205.8       33.3        11.3
+``scan_out``       out   half the period of its clock  206.5       96.9        41.6
+``rst_n``          in    at most 1.176 ns of wire      1,169.7     n/a         n/a
 ``presetn``        in    at most 1.176 ns of wire      1,173.2     n/a         n/a
 =================  ====  ============================  ==========  ==========  ==========
 
@@ -251,19 +252,19 @@ flat at SS in ``func``, on the routed netlists and parasitics of both levels (re
 =============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
 Group                          Dir   Pins  Delay  Limit  Arrival  Spine   Required  Bank    Slack   Slew
 =============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
-``tag_near_`` tags             in    32    776    731    716.1    14.9    757.8     -18.2   78.1    93.2
-``tag_near_`` valid bits       in    4     796    751    726.0    25.0    795.0     -1.0    86.7    91.0
-``wr_src``, ``wr_valid``       in    19    776    736    704.1    31.9    773.0     -3.0    126.7   104.4
-``wr_`` of the rest            in    22    826    771    741.8    29.2    847.7     21.7    134.5   89.8
-``wr_payload``                 in    92    600    550    524.3    25.7    699.5     99.5    191.2   117.8
-``gnt_valid``                  in    2     826    771    641.1    129.9   830.1     4.1     189.0   66.9
-``tag_far_``                   in    36    560    515    474.4    40.6    646.7     86.7    195.1   99.7
-``fl_``                        in    10    330    290    266.1    23.9    319.8     -10.2   57.7    73.9
-``en``                         in    1     500    445    193.3    251.7   837.8     337.8   651.6   70.2
-``rst_n``                      in    1     500    445    294.7    150.3   846.9     346.9   557.5   82.1
-``nom_``                       out   46    676    540    445.8    31.9    571.9     54.2    151.1   n/a
-``rd_``                        out   216   726    490    338.0    336.8   826.8     112.0   516.8   n/a
-``fr_count``, ``occ_count``    out   12    876    340    178.8    347.4   687.4     121.2   538.3   n/a
+``tag_near_`` tags             in    32    776    731    708.5    22.5    757.8     -18.2   75.4    94.9
+``tag_near_`` valid bits       in    4     796    751    732.0    19.0    794.7     -1.3    86.6    90.0
+``wr_src``, ``wr_valid``       in    19    776    736    703.1    32.9    773.3     -2.7    129.0   103.4
+``wr_`` of the rest            in    22    826    771    740.9    30.1    847.3     21.3    136.2   89.8
+``wr_payload``                 in    92    600    550    540.1    9.9     699.3     99.3    182.7   117.8
+``gnt_valid``                  in    2     826    771    640.9    130.1   827.1     1.1     192.2   66.8
+``tag_far_``                   in    36    560    515    474.7    40.3    646.7     86.7    196.9   94.3
+``fl_``                        in    10    330    290    260.0    30.0    318.8     -11.2   64.0    75.2
+``en``                         in    1     500    445    197.5    247.5   837.2     337.2   647.3   71.4
+``rst_n``                      in    1     500    445    296.2    148.8   846.5     346.5   556.1   83.7
+``nom_``                       out   46    676    540    446.2    35.2    575.2     53.8    154.3   n/a
+``rd_``                        out   216   726    490    338.0    336.3   826.3     112.0   509.8   n/a
+``fr_count``, ``occ_count``    out   12    876    340    178.8    343.9   683.9     121.2   534.8   n/a
 =============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
 
 Times are in ps after the bank's mean register clock, over the four banks, read at the first cell inside the bank
@@ -274,7 +275,9 @@ delay. For an output, Limit is the earliest required time allowed to the spine (
 reserve), Spine is the required time less the limit, and Bank the share less the arrival. Slack is the worst flat
 setup slack at the group's pins, and Slew the worst slew at the first cells behind an input group (bound 150 ps).
 The inputs that meet in the ready bits' compares need their data up to 18.2 ps before the port delay, which the
-reserve pays for. Hold at FF is in the flat table of run release-1.1.
+reserve pays for. Hold at FF is in the flat table of run release-1.1. The spine's arrivals moved by up to 16 ps
+between the two clean builds of release 1.1 (``wr_payload`` 524.3 ps in release-1.1-rc1, 540.1 ps here; the near
+tags 716.1 ps there, 708.5 ps here), so a rebuild of the strip can use that much of a spine column.
 
 Views
 -----
@@ -310,7 +313,7 @@ The views leave out the following.
   one corner to a session, with the bank's clock latency as clock-tree arcs. Every arc is measured under the bank's
   own derates, early and late, over a range of input slews and output loads. Timed against the flat strip on the
   layouts of release-1.1 (``scripts/view_compare.sh``), one of the 128 rows of bank, pin group, corner and check
-  differs by 10.5 ps (a ``u_bank3`` payload read at FF, with 647 ps of slack) and the rest by at most 8.8 ps. The
+  differs by 9.9 ps (a ``u_bank3`` payload read at FF, with 650 ps of slack) and the rest by at most 7.1 ps. The
   flat figure is the one of record.
 * The bank's LEF blocks M1 to M5 over the bank, with signal pins on M4 and supply pins on M5.
 * The strip has no LEF or Liberty view of its own yet. It is timed flat from the netlists and SPEF of both levels.
@@ -321,9 +324,8 @@ The views leave out the following.
 Status
 ------
 
-The bank of run release-1.1 is signed off; the strip is not, since its drc fails on 9 width markers from the strip
-clock rule, and release 1.0 remains the signed-off layout of record. The misses and weaknesses that bear on
-integration are listed here, and the open miss is kept with its figures in the project's pending list.
+Both levels of run release-1.1 are signed off, and the project's own checks pass on its layouts. The weaknesses
+that bear on integration are listed here; nothing is open in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -332,15 +334,15 @@ integration are listed here, and the open miss is kept with its figures in the p
    * - Item
      - Figure
      - Run
-   * - The strip's drc: M6 and M7 wires of the strip clock structure in the non-preferred direction at twice the
-       minimum width (M6.W.3, M7.W.3), from the clock rule's double width on those layers
-     - 9 markers in the 56 windows that the deck ran on
+   * - The spine's tightest bank input group, ``wr_payload``, inside its spine limit at SS (25.7 ps in the first
+       build of the release)
+     - 9.9 ps
      - release-1.1
    * - Bank setup at SS after its ECO stage, with thirty ends within 15 ps (wakeup ready bits, ``occ_count``)
      - +0.6 ps
      - release-1.1
    * - Hold at FF, the strip's worst timed flat
-     - +8.0 ps
+     - +8.4 ps
      - release-1.1
    * - Static IR drop of the top level when the M9 straps are fed at points every 21.6 um instead of along their length
      - 2.03% (VDD), 1.96% (VSS), on the first pass's layout

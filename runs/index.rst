@@ -32,4 +32,7 @@ release-1.1-rc1  iq_bank     GDS, ECO, sign.  +1         0          +8    0     
 release-1.1-rc1  bauxite_iq  GDS, sign-off    +21        0          +8    0           9    spine, drc fails (M6/M7.W.3)
 release-1.1-rc1  both        own checks       +39 flat   0          +8    n/a         n/a  skew 55.6 ps at SS
 top-route-6      bauxite_iq  route, drc       +39 flat   0          +8    0           0    clock rule at default width
+release-1.1      iq_bank     GDS, ECO, sign.  +1         0          +8    0           0    2292 (sign-off)
+release-1.1      bauxite_iq  GDS, sign-off    +22        0          +8    0           0    spine 3113
+release-1.1      both        own checks       +38 flat   0          +8    n/a         n/a  skew 55.2 ps at SS
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

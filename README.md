@@ -13,45 +13,40 @@ their mirror images.
 The routed strip, signal layers M2 to M7 (release-1.1): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
 routed bank is in `doc/images/iq_bank_route.png`.
 
-Run release-1.1 is the candidate for release 1.1: `make signoff` from a clean checkout of commit aab048d, with the
-sign-off figures recorded at commits 169f894 (bank) and af33caf (strip). The bank signs off: `signoff run --release`
-gives SIGNOFF PASS. The strip passes every check but one, drc, which fails on 9 width markers (M6.W.3, M7.W.3)
-where the long nets of the new strip clock structure jog on M6 and M7 with the double width of their non-default
-rule; `signoff/pending` lists them, so the strip's verdict is SIGNOFF OPEN and it is not signed off. The project's
-own checks all pass on the final layouts: flat timing closes setup and hold at SS and FF in both modes on every
-bank-to-spine and spine-to-bank path, the flat skew is 55.6 ps at SS against 100 ps, and the bank port budgets
-hold on both sides. Release 1.0 (section Release 1.0, commit 0f1da95) remains the signed-off layout of record. The
-flow now gives the clock structure the default width with double spacing; run top-route-6, which routed this strip
-again with that rule, cleared both rules in the same drc windows, but the strip has not yet been built with it from
-a clean checkout, so the release run is still to be repeated.
+Release 1.1 is run release-1.1: `make signoff` from a clean checkout of commit 3c3e9d1, with the strip's
+sign-off figures recorded at commit 34d238c (the bank's recorded figures were repeated exactly). Both levels sign
+off: `signoff run --release` gives SIGNOFF PASS for the bank and for the strip, and the project's own checks all
+pass on the final layouts. Flat timing closes setup and hold at SS and FF in both modes on every bank-to-spine and
+spine-to-bank path, the flat skew is 55.2 ps at SS against 100 ps, and the bank port budgets hold on both sides.
+Release 1.0 (section Release 1.0, commit 0f1da95) missed the flat skew by 0.8 ps.
 
 ## Targets and results
 
-Every figure is from release-1.1 (sign-off of both levels and `make own` on its layouts), at the corners named;
-release 1.0's figure follows where it differs.
+Every figure is from run release-1.1 (sign-off of both levels and `make own` on its layouts), at the corners
+named; release 1.0's figure follows where it differs.
 
 | Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
 | Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup +0.6 ps (after the bank's ECO stage) | +3.9 ps |
 | Hold, bank, every corner | met | +8.4 ps at FF | +5.3 ps |
-| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +21.4 ps at SS | +24.1 ps |
-| Hold, strip, every corner | met | +8.5 ps at FF | +7.0 ps |
-| Flat timing of the strip, SS and FF, both modes | met | setup +38.9 ps (SS), hold +8.0 ps (FF); every bank-to-spine and spine-to-bank group met | +12.3 / +6.7 ps |
-| Flat insertion delay from `clk` | at most 595 ps | 466.5 ps at SS, 299.5 ps at FF | 454.1 / 303.6 ps |
-| Flat skew over all flops and macro clock pins | at most 100 ps | **55.6 ps at SS**, 46.7 ps at FF | **100.8** / 83.5 ps |
+| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +21.6 ps at SS | +24.1 ps |
+| Hold, strip, every corner | met | +8.4 ps at FF | +7.0 ps |
+| Flat timing of the strip, SS and FF, both modes | met | setup +37.5 ps (SS), hold +8.4 ps (FF); every bank-to-spine and spine-to-bank group met | +12.3 / +6.7 ps |
+| Flat insertion delay from `clk` | at most 595 ps | 465.1 ps at SS, 298.1 ps at FF | 454.1 / 303.6 ps |
+| Flat skew over all flops and macro clock pins | at most 100 ps | **55.2 ps at SS**, 46.0 ps at FF | **100.8** / 83.5 ps |
 | Bank latency, published against flat | within 15 ps | within 0.7 ps at SS and 1.9 ps at FF, all four banks | 4.3 / 1.1 ps |
-| Bank port budgets, spine's side (`scripts/boundary_budgets.tcl`) | every group | every group met; tightest the near tags, 14.9 ps inside their spine limit | 9 of 10 input groups missed |
-| Hold-buffer area, both levels | under 10% of cell area | 4.80% of the strip (bank 3.73%, top 7.94%) | 4.7% |
-| SLVT share of cells | at most 28% | 14.71% of the strip (bank 19.91%, top 0.74%) | 12.1% |
+| Bank port budgets, spine's side (`scripts/boundary_budgets.tcl`) | every group | every group met; tightest `wr_payload`, 9.9 ps inside its spine limit | 9 of 10 input groups missed |
+| Hold-buffer area, both levels | under 10% of cell area | 4.79% of the strip (bank 3.73%, top 7.89%) | 4.7% |
+| SLVT share of cells | at most 28% | 14.69% of the strip (bank 19.91%, top 0.68%) | 12.1% |
 | Bank utilization | 52% | 52.25% at the floorplan, 58.53% routed | 52.11% / 57.64% |
 | Channels between partitions | at most 12 um | outer 8.0 um; the spine has none of its own | same |
 | Strip shape | about 5:1 | 392.688 x 69.930 um, 5.6:1 | same |
 | Scan shift through every chain | every chain | pass: 8 chains in the bank, 44 in the strip | pass |
 | No unknown control output after reset (Icarus, four-state) | none | pass | pass |
-| Routing, DRC, LVS | clean | bank clean; strip routing and LVS clean, **drc: 9 width markers** (M6.W.3, M7.W.3) from the strip clock rule | clean |
+| Routing, DRC, LVS | clean | clean at both levels (the first build, release-1.1-rc1, had 9 width markers in the strip, from the clock rule's double width) | clean |
 | Static IR drop | 1% bank, 2% top | bank 0.93%; top 1.68%, fed over the whole M9 straps | 0.92%, 1.65% |
 | Electrical rules (slew, capacitance, port buffers) | met | met at both levels; bank inputs held to 150 ps of slew | met |
-| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; one differs by 10.5 ps (a `u_bank3` payload read at FF with 647 ps of slack), the rest by at most 8.8 ps | within 10 ps |
+| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; one differs by 9.9 ps (a `u_bank3` payload read at FF with 650 ps of slack), the rest by at most 7.1 ps | within 10 ps |
 | Sustained issue rate | at least 3.96 a cycle | 4.0025 (`+test=workload`) | same |
 | Peak issue | 6 a cycle | 6 (`+test=peak`) | same |
 | Bank cells | about 21,000 (estimate) | 12,689 synthesized, 15,124 placed, at `ENTRIES` = 32, the largest accepted | 14,996 placed |
@@ -60,12 +55,13 @@ release 1.0's figure follows where it differs.
 Figures that rest on the payload macro's typical-only view (10% derate) are estimates. The record of the run is
 `runs/release-1.1.rst`; the hand-off notes are `doc/integration.rst`.
 
-Closed by this build: the flat skew, the bank port budgets that kept no reserve (Bauxite-IQ design review, rows
-16 to 18), and the slew at bank inputs after crossings that global routing had zigzagged. Open: the strip's drc
-(the clock rule's double width on M6 and M7, in `signoff/pending`; the flow's rule is mended, top-route-6, and the
-clean-checkout build is to be repeated). The bank closes setup
+Closed by release 1.1: the flat skew, the bank port budgets that kept no reserve (Bauxite-IQ design review, rows
+16 to 18), the slew at bank inputs after crossings that global routing had zigzagged, and the strip clock rule's
+width markers of the first build. Nothing is open in `signoff/pending`. The bank closes setup
 with 0.6 ps to spare at SS, its wakeup ready bits and flush count within 15 ps on thirty ends, so a change to the
-bank's logic or budgets will need closure work again. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if
+bank's logic or budgets will need closure work again. The spine's arrivals at the bank pins moved by up to 16 ps
+between the two clean builds of release 1.1 (`wr_payload` 25.7 ps inside its limit in the first, 9.9 ps in the
+second), within the reserve behind each limit but not held by a margin of the flow's own. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if
 the chip grid feeds the M9 straps at points every 21.6 um instead of along their length (first-pass trial); bank
 mutant 97 survives but needs a reset shorter than the specified 36 cycles; the same bank RTL synthesized twice
 differed by 14 cells; a flush does not clear a tag-slot hold, so a younger latency-1 uop can lose two cycles
@@ -84,7 +80,8 @@ after routing. Release 1.1 builds the strip for the skew before placement instea
 add up (Bauxite-IQ specification, sections Clocking, Floorplan and Timing across the boundary):
 
 * a clock structure of its own from the spine's centre to the four bank pins, alike in cells, wire and load for
-  every bank and kept from the tree builder (`flow/scripts/top_strip_clock.tcl`; run top-route-4);
+  every bank and kept from the tree builder, its long nets at the default width with double spacing
+  (`flow/scripts/top_strip_clock.tcl`; runs top-route-4 and top-route-6);
 * a repeater at the inner bank's spine edge for each of the 456 spine nets into an outer bank, before global
   placement (`flow/scripts/top_crossing.tcl`), BUFx6f output drivers in the bank, checked at 25 fF, and, before
   detailed routing, one straight M6 run over the inner bank for every crossing that global routing zigzags
@@ -99,14 +96,17 @@ add up (Bauxite-IQ specification, sections Clocking, Floorplan and Timing across
 No dispatch lane is clocked early any more, and the bank's macro clock pins stay where the tree builder puts them;
 the specification's section Clocking gives the reasons.
 
-## Release 1.1 candidate
+## Release 1.1
 
 | Item | Value |
 |---|---|
-| Commit of the build | aab048d (`make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1.1`, clean clone, 170 min) |
-| Commits of the record | 169f894 (the bank's recorded figures) and af33caf (the strip's figures and pending list); later commits add documents only |
-| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), SIGNOFF FAIL bauxite_iq (29 passed, drc failed; the two markers' rows are open in `signoff/pending`, which a release run does not accept) |
-| Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS (from its ECO stage), netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` |
+| Commit of the build | 3c3e9d1 (`make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1.1`, clean clone, 149 min) |
+| Commit of release 1.1 | 34d238c (the strip's recorded figures; the bank's were repeated unchanged); later commits add documents only |
+| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), SIGNOFF PASS bauxite_iq (30 passed) |
+| Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS (from its ECO stage), netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` (its copy from this run: `runs/release-1.1/handoff_MANIFEST.txt`) |
+| Record | `runs/release-1.1.rst`; the first build, whose strip failed drc, is `runs/release-1.1-rc1.rst` |
+
+A clean clone of commit 3c3e9d1 rebuilds it with `make signoff` and then `make`.
 
 `make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
 
