@@ -1,5 +1,5 @@
 release-1.1-rc1: both levels from a clean checkout, the strip's drc open
-=======================================================================
+========================================================================
 
 This run was made under the name release-1.1 (its manifest and runs/signoff.csv rows carry that name) and is the
 first build of release 1.1. Its strip failed drc, so the release was built again from a clean checkout once the
@@ -36,8 +36,8 @@ Sign-off
 --------
 
 =====================================  ==============  ==============  ==============  ==============
-Figure                                 release-1       release-1.1-rc1 release-1       release-1.1-rc1
-                                       (bank)          (bank)          (strip)         (strip)
+Figure                                 release-1       release-1.1     release-1       release-1.1
+                                       (bank)          -rc1 (bank)     (strip)         -rc1 (strip)
 =====================================  ==============  ==============  ==============  ==============
 Setup WNS at SS (ps)                   +3.9            +0.6            +24.1           +21.4
 Hold WNS at FF (ps)                    +5.3            +8.4            +7.0            +8.5
