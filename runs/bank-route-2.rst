@@ -1,5 +1,5 @@
 bank-route-2: the wakeup's far hits folded early
-===============================================
+================================================
 
 The bank was built again from synthesis to GDS with the wakeup change of row 15 of the Bauxite-IQ design review
 (``make bank-final``, eight threads), and signed off with ``signoff run signoff/iq_bank.toml -j 4``.

@@ -34,7 +34,8 @@ Cells, without fill and taps       15,000          15,121
 SLVT share of cells                16.2%           19.6%
 Hold buffers                       1,214 (3.9%)    1,168 (3.7% of cell area)
 Power                              28.8 mW         29.2 mW
-Published mean latency, SS/TT/FF   209.6/157.0/127.7  211.8/158.8/129.2 ps
+Published mean latency, SS/TT/FF   209.6/157.0/    211.8/158.8/
+                                   127.7 ps        129.2 ps
 =================================  ==============  ==============
 
 Sign-off: SIGNOFF FAIL, setup at SS only; the other 28 checks pass, electrical, sdc, drc, lvs, ir and hold among

@@ -64,8 +64,9 @@ Quantity                                    Bank      Top       Strip     Limit 
 Standard cells                              14,972    20,773    80,661
 Hold buffers                                1,128     3,557     8,069
 Hold-buffer share of standard-cell area     3.6%      9.0%      4.9%      under 10%   pass
-SLVT share of standard cells                32.2%     13.7%     27.5%     at most 28% pass
-Bank utilization, floorplan / final         52.00% / 58.14%
+SLVT share of standard cells                32.2%     13.7%     27.5%     <= 28%      pass
+Bank utilization, floorplan / final         52.00% /
+                                            58.14%
 Widest channel                                                  8.0 um    12 um       pass
 ==========================================  ========  ========  ========  ==========  ======
 

@@ -1,5 +1,5 @@
 own-checks-2: the project's own checks on the layouts of bank-route-2 and top-route-2
-====================================================================================
+=====================================================================================
 
 ``make own`` on the routed bank of bank-route-2 and the routed strip of top-route-2, flat timing at three threads
 (``FLAT_THREADS=3``, about two minutes a corner and mode). The shift runs now hold the scan flops' SE pins at the
@@ -42,7 +42,7 @@ Figure                                         SS          FF          Limit
 =============================================  ==========  ==========  ========
 Insertion, largest late arrival (ps)           437.2       287.7       595
 Skew, nominal (ps)                             63.0        56.7        100
-Bank latency against published, worst (ps)    4.1         1.0         15
+Bank latency against published, worst (ps)     4.1         1.0         15
 =============================================  ==========  ==========  ========
 
 Each bank's minimum, maximum and mean latency lies within those figures of the published ones in all four

@@ -1,5 +1,5 @@
 top-route-2: the strip rebuilt for routing, power and hold
-========================================================
+==========================================================
 
 The top level was built again from synthesis to GDS on the routed bank of bank-route-2, with the spine's RTL after
 the freeze, the new strip floorplan, the new power grid and the reworked clock tree. The bank's views were written
