@@ -29,11 +29,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the payload macro has a typical view only; it is loaded here only when both levels are timed flat
+# The payload macro has a typical view only, and it is loaded here only when both levels are timed flat. Its delays
+# and its setup and hold checks are derated by 10%, and the timer applies the early check factor to hold.
 set payload_macro [get_lib_cells -quiet */fakeregfile_32x46]
 if {[llength $payload_macro]} {
   set_timing_derate -early 0.90 -cell_delay $payload_macro
   set_timing_derate -late 1.10 -cell_delay $payload_macro
+  set_timing_derate -early 1.10 -cell_check $payload_macro
+  set_timing_derate -late 1.10 -cell_check $payload_macro
 }
 
 # a bank timing view written at the typical corner alone gets the same 10%
@@ -41,6 +44,8 @@ set bank_libraries [lsort -unique [lmap cell [get_lib_cells -quiet */iq_bank] {g
 if {$bank_libraries eq {iq_bank_typ}} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */iq_bank]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */iq_bank]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */iq_bank]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */iq_bank]
 }
 
 # drivers and loads

@@ -23,9 +23,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the payload macro has a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+# The payload macro has a typical view only, so its delays and its setup and hold checks are derated by 10%. The
+# timer applies the early check factor to hold, so both check factors are 1.10.
+set payload_macro [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early 0.90 -cell_delay $payload_macro
+set_timing_derate -late 1.10 -cell_delay $payload_macro
+set_timing_derate -early 1.10 -cell_check $payload_macro
+set_timing_derate -late 1.10 -cell_check $payload_macro
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]

@@ -108,6 +108,13 @@ proc refresh_parasitics {} {
   }
 }
 
+# The top derates every cell delay, this view's arcs too, by 5%, and by 10% where it has loaded the typical
+# view alone, where it also derates the view's setup and hold checks by 10%. The output arrivals and those checks
+# are divided by the same factors here, so that the top sees the bank's own derated figures.
+set top_late [expr {$corner eq "typ" ? 1.10 : 1.05}]
+set top_early [expr {$corner eq "typ" ? 0.90 : 0.95}]
+set top_check [expr {$corner eq "typ" ? 1.10 : 1.0}]
+
 # checks against clk: setup is the period less the slack, hold the negative slack
 set checks {}
 set_load 0 [all_outputs]
@@ -121,21 +128,16 @@ foreach clock_slew $clock_slews {
         set setup [get_property $port slack_max_$transition]
         set hold [get_property $port slack_min_$transition]
         if {abs($setup) < 1e6} {
-          dict set checks [get_full_name $port] setup $transition $data_slew $clock_slew [expr {$period - $setup}]
+          dict set checks [get_full_name $port] setup $transition $data_slew $clock_slew [expr {($period - $setup) / $top_check}]
         }
         if {abs($hold) < 1e6} {
-          dict set checks [get_full_name $port] hold $transition $data_slew $clock_slew [expr {-$hold}]
+          dict set checks [get_full_name $port] hold $transition $data_slew $clock_slew [expr {-$hold / $top_check}]
         }
       }
     }
   }
 }
 
-# The top derates every cell delay, this view's arcs too, by 5%, and by 10% where it has loaded the typical
-# view alone, so the output arrivals are divided by those factors here. Checks are not derated there and keep the
-# bank's derated figures.
-set top_late [expr {$corner eq "typ" ? 1.10 : 1.05}]
-set top_early [expr {$corner eq "typ" ? 0.90 : 0.95}]
 
 # clock to output, late and early, with the output slews
 set arrivals {}
