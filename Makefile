@@ -26,6 +26,7 @@ TOP_SYNTH := $(BUILD)/bauxite_iq/results/asap7/bauxite_iq/base/1_2_yosys.v
 ci:
 	$(SIGNOFF) run signoff/iq_bank.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/iq_bank.function
 	$(SIGNOFF) run signoff/bauxite_iq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bauxite_iq.function
+	scripts/apb_race.sh
 	$(MAKE) bank-place
 	CHECK_STAGE=floorplan CHECK_ODB=$(BANK_PLACED)/2_3_floorplan_tapcell.odb CHECK_CONFIG=flow/iq_bank/config.mk CHECK_CHAINS=8 \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -34,6 +35,11 @@ ci:
 	! CHECK_STAGE=placed CHECK_ODB=$(BANK_PLACED)/3_place.odb CHECK_CONFIG=tests/cases/iq_bank_config_m6.mk CHECK_CHAINS=8 \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	$(SIGNOFF) run signoff/iq_bank.toml --early $(BANK_PLACED)/3_place.odb --out $(CI_OUT)/iq_bank.early
+	for corner in slow fast; do \
+	  SIGNOFF_MODE=func DERATE_CORNER=$$corner DERATE_NETLIST=$(BANK_PLACED)/3_place.odb \
+	    openroad -exit -no_init -no_splash -threads 4 scripts/derate_check.tcl || exit 1; \
+	done
+	tests/cases/derate_bad_inputs.sh
 	mkdir -p $(BUILD)/own/scan
 	NETLIST_ODB=$(BANK_PLACED)/3_place.odb NETLIST_VERILOG=$(BUILD)/own/scan/iq_bank_place.v \
 	  openroad -exit -no_init -no_splash scripts/scan/write_netlist.tcl

@@ -3,8 +3,8 @@ Bauxite-IQ design review
 
 Each row is a case, worked step by step through the plan of Bauxite-IQ before design work, in which the plan
 failed, with the fix that the Bauxite-IQ specification and the Bauxite-IQ interface now carry. Rows 16 to 21 come
-from a later review of the split bank budgets, given only the requirements and the specification. Rows marked open
-are not yet fixed.
+from a later review of the split bank budgets, given only the requirements and the specification, and rows 22 to 24
+from faults found in release 1.1. Rows marked open are not yet fixed.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ are not yet fixed.
        Its retry two cycles later meets the slot of the next younger latency-2 grant, so X starves while younger
        uops issue.
      - medium
-     - A port that refuses its oldest nomination for a taken slot also holds the slot that the retry will need
-       and grants no younger nomination into it.
+     - Since row 22 the bus refuses no nomination, so the oldest nomination of a port is always granted. The
+       earlier fix, a hold on the retry's slot, is gone with the refusals.
      - ``+test=starve``, with a bound on the oldest uop's wait
    * - R3
      - A load-return tag arriving 590 ps into the cycle had to cross to the outer bank, be compared and update
@@ -114,9 +114,9 @@ are not yet fixed.
        cycle earlier, already owns the bus cycle of X's retry. The hold comes too late at every retry and X starves.
        Found by the testbench against the first RTL.
      - medium
-     - When the retry's bus cycle is already taken, the port holds the bus cycle of the retry after it. The
-       interface bounds the wait at four cycles after the refusal.
-     - ``+test=starve``, all latency pairs, with the four-cycle bound
+     - Since row 22 there are no refusals or holds. A latency-1 uop behind latency-4 grants is granted as the oldest
+       of its port, and its tag is driven by the third cycle after its grant.
+     - ``+test=starve``, all latency pairs
    * - 15
      - A near-bus tag arrives at the bank's pin 826 ps after the mean register clock. Each entry compares both
        sources with all eight buses and ORs the hits into its ready bits, and after routing this misses the bank's
@@ -191,6 +191,34 @@ are not yet fixed.
      - Corrected to the 480 ps share, missed by 4.7 ps at sign-off (bank-route-2); 500 ps gives 11.9 ps on the same
        bank and 149.6 ps flat on release-1.
      - bank-route-2, release-1
+
+   * - 22
+     - Rename offers lane *i* to bank *i* every cycle it holds a credit, class 0, both sources ready, latency 2 or 4
+       at random. A latency-4 grant in cycle g owns bus cycle g+3, which a latency-2 nomination in g+2 needs, so the
+       port refused it, shadowed its younger neighbours and granted nothing. With a further quarter of port cycles
+       without a nomination bound to the port, the ports granted in 62.5% of cycles and the block issued 3.76 a
+       cycle once the queue had filled.
+     - high
+     - The bus never refuses a nomination. A tag whose bus cycle an earlier grant owns waits in the delay line for
+       the first free cycle, at the latest three cycles after its grant, so only its consumers are late. Refusals,
+       retry holds and their shadows are gone, which also closes rows 2 and 14.
+     - ``+test=sustained``
+   * - 23
+     - A second ``OCCUPANCY`` read starts while the core reset, asserted a few hundred ps before, has not yet reached
+       ``pclk``. The reset clears the acknowledge, which reaches ``pclk`` before the reset state does, and the
+       toggled request now equals it, so the read completes normally with the previous read's data.
+     - medium
+     - A four-phase handshake. The request is raised only after the previous acknowledge has fallen, and an access
+       completes normally only on a raised acknowledge, which the core gives only after taking the snapshot. A core
+       reset can only lower the acknowledge.
+     - ``scripts/apb_race.sh`` (``tb/iq_apb_tb.sv``), with the reset state delayed against the acknowledge
+   * - 24
+     - The constraints derated the payload macro's delays by 10% but left its setup and hold checks at the view's
+       50 ps, so the write pins' hold was timed 5 ps short of the derate that the specification states.
+     - medium
+     - The macro's checks are derated by 10% at both levels, as are those of a bank view written at the typical
+       corner alone.
+     - ``scripts/derate_check.tcl``, and the bank's sign-off
 
 Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named
 here that fails stays in the bench as a listed miss.

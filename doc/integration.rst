@@ -203,7 +203,8 @@ Mode        ``clk``     ``pclk``    Case setting                    Port timing
 The strip's SDC selects the mode from ``SIGNOFF_MODE`` (``func`` when it is not set). Without it, as in the flow,
 ``scan_en`` is left free so that shift paths get hold repair, and its setup paths are cut because the bank views
 time it into every scan flop at the functional period. Both modes use 30 ps of setup and 8 ps of hold
-uncertainty, 5% early and late derates on cells and nets, and 10% on the payload macro. The only exceptions are the
+uncertainty, 5% early and late derates on cells and nets, and 10% on the payload macro's delays and on its setup
+and hold checks. The only exceptions are the
 maximum delays of 1.176 ns, with their hold checks removed, on the two reset inputs and on the two crossings between
 ``clk`` and ``pclk``, which enter synchronizers or are held under a handshake.
 
@@ -307,7 +308,7 @@ and is not part of the hand-off.
 The views leave out the following.
 
 * The payload macro ``fakeregfile_32x46`` has a Liberty view at the typical corner only (0.7 V, 25 C). It is timed
-  at every corner with a 10% derate, and its power and the IR drop rest on the assumed 1.2 mW a macro. Every figure
+  at every corner with a 10% derate on its delays and checks, and its power and the IR drop rest on the assumed 1.2 mW a macro. Every figure
   of a path through a macro, of the ``rd_`` outputs and of the macro's hold is therefore an estimate.
 * The bank's Liberty view is a timing model of its boundary paths, written from the routed bank and its parasitics,
   one corner to a session, with the bank's clock latency as clock-tree arcs. Every arc is measured under the bank's

@@ -33,7 +33,7 @@ Port         Dir  Width  Description
                          enters at mid-south
 ``rst_n``    in   1      core reset, active low, asserted asynchronously and released synchronously to
                          ``clk`` inside the block
-``pclk``     in   1      APB clock, 10 ns, asynchronous to ``clk``
+``pclk``     in   1      APB clock, 10 ns, asynchronous to ``clk``; may stop while ``presetn`` is high
 ``presetn``  in   1      APB reset, active low, asserted asynchronously and released synchronously to
                          ``pclk`` inside the block
 ===========  ===  =====  =============================================================================
@@ -172,7 +172,7 @@ Port                   Dir  Width  Clock    Description
 ``iss_valid``          out  6      ``clk``  a uop issues on port *p* in this cycle
 ``iss_rob``            out  9x6    ``clk``  its reorder-buffer index
 ``iss_dst_valid``      out  6      ``clk``  it writes a register
-``iss_dst``            out  8x6    ``clk``  destination tag
+``iss_dst``            out  8x6    ``clk``  destination tag; undefined when ``iss_dst_valid`` is low
 ``iss_src1``           out  8x6    ``clk``  first source tag
 ``iss_src2``           out  8x6    ``clk``  second source tag
 ``iss_payload``        out  92x6   ``clk``  payload as dispatched
@@ -244,8 +244,8 @@ Select and issue
 
 Each half of a bank nominates, every cycle, its oldest entry whose sources are both ready and which has not been
 granted, leaving out the entry it nominated in the previous cycle. For each of its three ports, each side grants
-the oldest of its four nominations bound to that port, subject to the tag slot rule below. A nomination that is
-not granted is dropped, and its entry can be nominated again two cycles later. A half takes its entries' age from
+the oldest of its four nominations bound to that port. A nomination that is not granted is dropped, and its entry
+can be nominated again two cycles later. A half takes its entries' age from
 the order in which they were written, and the grant compares ROB indices. The two orders agree because rename
 presents uops in program order.
 
@@ -255,7 +255,8 @@ Cycle             Event for one uop
 D                 presented on ``dsp_``
 D+1               written into its bank
 S (D+2 earliest)  nominated by its half
-S+1               granted; with latency L its tag is broadcast on its port's bus in cycle S+L
+S+1               granted; with latency L its tag is broadcast on its port's bus in cycle S+L, or later when an
+                  earlier grant owns that bus cycle (see tag slots)
 S+2               payload read; the entry is freed at the end of the cycle
 S+4               appears on ``iss_``; its credit appears on ``crd_count``
 ================  =====================================================================================
@@ -276,15 +277,13 @@ Dispatch window. When rename presents a lane in cycle D, its ready bits must acc
 cycle D-1 and later for that lane. A source that rename marks not ready while its producer has already been
 broadcast in cycle D-2 or earlier is never woken.
 
-Tag slots. Each issue port has one tag bus, and at most one tag is driven on it in a cycle. A nomination is
-granted only if the bus cycle that its latency needs is free. A uop without a destination needs no bus cycle.
-When the oldest nomination of a port is refused because its bus cycle is taken, the port holds the bus cycle
-that the same uop needs if it is nominated again two cycles later, and grants it to no younger nomination. A
-latency-4 grant of the previous cycle can already own that bus cycle when the refused uop has latency 1. The port
-then holds the bus cycle of the nomination after, four cycles later. Such a uop is therefore granted no later
-than four cycles after its refusal unless an older nomination of that port takes the cycle. A hold is set only
-when the oldest nomination is refused for a taken bus cycle, never when a hold refuses it. Each port holds one
-bus cycle at a time, and a new refusal replaces the previous hold.
+Tag slots. Each issue port has one tag bus, and at most one tag is driven on it in a cycle. The tag of a uop
+granted in cycle S+1 with latency L is driven in the first cycle from S+L on in which no earlier grant of that
+port owns the bus, and that cycle then belongs to it. An earlier grant owns at most cycle S+3, so every tag is
+driven by cycle S+4, and the bus never refuses a nomination. A tag is late only when the port granted a uop of
+longer latency in one of the three cycles before, for example a latency-2 uop granted two cycles after a
+latency-4 uop. A late tag delays the uop's consumers, never the uop. A uop without a destination drives no tag
+and owns no bus cycle.
 
 Flush
 ^^^^^
@@ -324,7 +323,8 @@ Offset     Name           Access  Reset  Domain  Description
 =========  =============  ======  =====  ======  ===============================================================
 ``0x00``   ``ID``         RO      n/a    n/a     identification word ``0x49510100``, a constant
 ``0x04``   ``BANK_EN``    RW      0xF    APB     bit *b* enables bank *b*; bits 31 to 4 read 0 and ignore
-                                                 writes. Reset by ``presetn``.
+                                                 writes. Reset by ``presetn``, and unknown until
+                                                 ``presetn`` is first applied.
 ``0x08``   ``STATUS``     RO/W1C  0      core    bit 0 ``CREDIT``: a lane was discarded as a missing credit; bit
                                                  1 ``CONFLICT``: a lane was discarded as a bank conflict. A lane
                                                  presented in cycle D sets its bit at the end of D+1. Writing 1
@@ -340,7 +340,7 @@ values captured in one core cycle after the access began and before ``apb_pready
 ``STATUS`` takes effect in the core domain before ``apb_pready`` rises. When an error and its clear reach the core
 domain in the same cycle, the error is kept. A write to ``ID`` completes with no effect and no error. A write to
 ``OCCUPANCY`` waits for the handshake like a read and has no effect and no error. The handshake takes at most ten
-``pclk`` cycles. If the core domain is in reset, as seen on ``pclk``, when the access starts, the access completes
+``pclk`` cycles, counted from the edge that samples the setup phase to the edge at which the access completes. If the core domain is in reset, as seen on ``pclk``, when the access starts, the access completes
 with no wait state and ``apb_pslverr`` set. If the core reset is seen while the access waits, the access completes
 with ``apb_pslverr`` set in the next cycle. In both cases a read returns 0 and a write has no effect.
 
@@ -424,26 +424,20 @@ Select, grant and tag buses
    * - Case
      - Outcome
    * - Several nominations bound to one port
-     - The oldest by ROB index is granted, subject to tag slots. The others are dropped and their entries can be
-       nominated again two cycles later.
+     - The oldest by ROB index is granted. The others are dropped and their entries can be nominated again two
+       cycles later.
    * - Nominations of both halves of one bank
      - Each half has its own read port and payload copy. Both are granted in one cycle when they are bound to
        different ports. On one port the older is granted.
    * - Nomination without a destination
-     - Needs no bus cycle, so tag slots and holds never refuse it. It is granted unless an older nomination is granted
-       on its port.
-   * - Two tags due on one bus in one cycle
-     - Never occurs: tag slots are reserved at grant.
-   * - Oldest nomination refused for a taken slot
-     - The slot of its retry is held against younger nominations (section Select and issue, Tag slots).
+     - Granted like any other. It drives no tag and owns no bus cycle.
+   * - Tags of two grants due on one bus in one cycle
+     - The earlier grant's tag is driven in that cycle. The later grant's tag is driven in the first free cycle
+       after it, by cycle S+4 (section Select and issue, Tag slots).
    * - One half granted on two ports
      - Never occurs. A half nominates one entry a cycle, and that entry is bound to one port.
-   * - Bus cycle reserved by a delayed tag that a flush in F removes
-     - Free from cycle F+1 on, and can be granted to a later nomination.
-   * - Hold for a uop that a flush in F removes
-     - A flush does not clear holds, so the hold stays until its bus cycle has passed. It can still refuse, once, a
-       latency-1 nomination in F+3 of a new-path uop whose ROB index is younger than the removed uop's. That uop can
-       be nominated again two cycles later.
+   * - Bus cycle owned by a waiting tag that a flush in F removes
+     - Free for the tags of grants from cycle F+1 on.
 
 Flush
 ^^^^^
@@ -468,7 +462,7 @@ Flush
      - Removed from every stage. It is not on ``iss_`` from F+1 on.
    * - Grant of a removed uop in cycle F
      - The bank reads and frees the entry, which is credited once. The uop does not issue. Its tag is broadcast in F
-       if its latency is one cycle, and never if it is longer.
+       if its latency is one cycle and no earlier grant owns bus cycle F, and never otherwise.
    * - Flushes in consecutive cycles
      - Each acts on its own, and the uops younger than either are removed.
    * - Tag freed by a flush reused
@@ -490,8 +484,9 @@ Bank enable
    * - Bank enabled again while still holding uops
      - Withheld credits are returned. The bank never stopped issuing.
    * - ``BANK_EN`` change and credits freed in the same period
-     - A credit freed in a cycle in which the core domain sees the bit clear is withheld, otherwise it is returned. In
-       which cycle the change arrives is free within the bound of section Bank enable. No credit is lost.
+     - A credit is withheld when the core domain sees the bit clear in the cycle before the credit would appear on
+       ``crd_count``, otherwise it is returned. In which cycle the change arrives is free within the bound of section
+       Bank enable. No credit is lost.
    * - Two writes to ``BANK_EN`` in a row
      - Each change reaches the core domain before the next write completes, since writes are at least two ``pclk``
        cycles apart.

@@ -51,7 +51,8 @@ D+1      sources compared with the staged buses of D,     free entry chosen, sou
 S        nominations and pairwise age bits registered     each half nominates its oldest ready entry that
          at the end of S                                  was not nominated in S-1 and is not granted
 S+1      merge grants per port, ``gnt_`` driven,          issued bit set, read address registered
-         one-cycle tag driven, longer tags delayed
+         tag driven or put in the line at its first
+         free bus cycle
 S+2      issue stage                                      payload read, entry freed at the end of S+2
 S+3      crossbar selects ``rd_``, issue-port register    ``rd_`` valid, ``fr_count`` reports the free
          loaded
@@ -106,8 +107,9 @@ Payload             bank    four macros, read address and enable registers, read
 Counts              bank    freed-entry and occupancy registers
 Dispatch            spine   dispatch register, window compares, bank steering, port binding, credit
                             counts and protocol-error detection
-Merge               spine   nomination and age registers, per-port grant, tag-slot reservations
-Tags                spine   delay lines, load-return registers, far-side staging, ``wk_`` register
+Merge               spine   nomination and age registers, per-port grant
+Tags                spine   delay lines with the first free bus cycle per port, load-return registers,
+                            far-side staging, ``wk_`` register
 Issue               spine   two stage registers, crossbar, issue-port registers, flush kill
 Control             spine   reset synchronizers, bank reset registers, bank enables, withheld credits
 APB                 spine   registers, synchronizers and the occupancy and status handshake on ``pclk``
@@ -162,8 +164,9 @@ serves the read port of half *h*. Both copies are written at the end of D+1 at a
 all ones. Read address and enable come from bank flops in S+2 and the data leaves the macro in S+3. The macros stay
 at 32 words for every value of ``ENTRIES``.
 
-The macro's Liberty view is typical only (0.7 V, 25 C), so the macro is timed at every corner with a 10% derate.
-Its read clock-to-output of 218 ps becomes 240 ps. Every figure that rests on this view is an estimate. The
+The macro's Liberty view is typical only (0.7 V, 25 C), so the macro is timed at every corner with a 10% derate
+on its delays and on its checks. Its read clock-to-output of 218 ps becomes 240 ps, and the 50 ps setup and hold
+of its write pins become 55 ps. Every figure that rests on this view is an estimate. The
 project's own behavioural model stands for the macro in simulation and returns X on a read of the address being
 written in the same cycle. The interface, section Contention and ordering, shows that this case does not occur.
 
@@ -576,12 +579,13 @@ launching clock edge. An input delay is the spine limit plus the reserve, and an
 the bank share. Both count from the register whose clock arrival is nearest the bank's mean. Minimum delays are 0
 ps, and hold across the boundary is closed in the flat run. ``scan_en`` is held low in ``func`` by case analysis.
 
-The wakeup rows cover the nomination register, slot check, merge and tag drive in the spine to the outer bank's
+The wakeup rows cover the nomination register, merge and tag drive in the spine to the outer bank's
 pins, then the compare and ready update in the bank. The nomination row covers the bank's ready and age flops,
 select and nomination mux, then the crossing, age compares and nomination register in the spine. The bank share of
 the payload row includes the macro's read at 218 ps, derated by 10% to 240 ps. The dispatch payload leaves the
 dispatch register through the lane steering alone. Its wider bank share makes room for the hold buffers in front of
-the macros, which need 50 ps of setup and 50 ps of hold at every corner (bank-cts-1). The far tags leave the spine's
+the macros, which need 50 ps of setup and 50 ps of hold in the macro's view, 55 ps each after the 10% derate, at
+every corner (bank-cts-1). The far tags leave the spine's
 staging registers, and the outer bank's copy crosses the inner bank on M6 and M7 with channel repeaters, so they
 have a spine limit of their own. ``fl_``, ``en`` and ``rst_n`` leave registers at the spine's edge. ``en`` drives
 the bank's root clock gate, whose clock arrives one bank insertion earlier than at the registers, and the bank's own

@@ -379,7 +379,6 @@ module bauxite_iq
 
   // merge, tags and issue per side
   for (genvar s = 0; s < 2; s++) begin : g_side
-    logic [SIDE_PORTS*3-1:0]       taken;
     logic [SIDE_PORTS-1:0]         grant_valid;
     logic [SIDE_PORTS*4-1:0]       grant_source;
     logic [SIDE_PORTS-1:0]         grant_dst_valid;
@@ -402,7 +401,6 @@ module bauxite_iq
       .fl_rob           (fl_rob),
       .flush_valid      (flush_valid),
       .flush_rob        (flush_rob),
-      .taken            (taken),
       .gnt_valid        (gnt_valid[s*4 +: 4]),
       .grant_valid      (grant_valid),
       .grant_source     (grant_source),
@@ -428,7 +426,6 @@ module bauxite_iq
       .fl_rob           (fl_rob),
       .ld_valid         (ld_valid[s]),
       .ld_tag           (ld_tag[s*TAG_W +: TAG_W]),
-      .taken            (taken),
       .near_valid       (near_valid[s*SIDE_BUSES +: SIDE_BUSES]),
       .near_tag         (near_tag[s*SIDE_BUSES*TAG_W +: SIDE_BUSES*TAG_W]),
       .staged_valid     (staged_valid[s*SIDE_BUSES +: SIDE_BUSES]),

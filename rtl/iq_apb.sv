@@ -131,23 +131,30 @@ module iq_apb
           apb_pslverr <= 1'b1;
         end else begin
           busy <= 1'b1;
-          request <= ~request;
+          request <= ~acknowledge_seen;
           write_access <= apb_pwrite;
           status_access <= apb_paddr == ADDR_STATUS;
           clear <= (apb_pwrite && apb_paddr == ADDR_STATUS) ? write_data[1:0] : 2'b00;
         end
       end
 
+      // Four-phase handshake: the request is raised only once the acknowledge of the previous access has fallen, and
+      // an access completes only on a raised acknowledge. A core reset only lowers the acknowledge, so it can never
+      // complete an access, whatever order the reset state and the acknowledge reach pclk in.
       if (busy && !core_running) begin
         busy <= 1'b0;
         ready <= 1'b1;
         apb_pslverr <= 1'b1;
-      end else if (busy && acknowledge_seen == request) begin
+        request <= 1'b0;
+      end else if (busy && request && acknowledge_seen) begin
         busy <= 1'b0;
         ready <= 1'b1;
+        request <= 1'b0;
         if (!write_access) begin
           apb_prdata <= status_access ? {30'b0, snapshot_status} : occupancy_word;
         end
+      end else if (busy && !request && !acknowledge_seen) begin
+        request <= 1'b1;
       end
 
       // the core domain clears its side of the handshake in reset
@@ -165,7 +172,7 @@ module iq_apb
   assign apb_pready = ready & apb_rst_n;
 
   // core side of the handshake
-  assign take = request_seen ^ acknowledge;
+  assign take = request_seen & ~acknowledge;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

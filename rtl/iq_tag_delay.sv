@@ -18,8 +18,6 @@ module iq_tag_delay
   input  logic                          ld_valid,
   input  logic [TAG_W-1:0]              ld_tag,
 
-  output logic [SIDE_PORTS*3-1:0]       taken,
-
   output logic [SIDE_BUSES-1:0]         near_valid,
   output logic [SIDE_BUSES*TAG_W-1:0]   near_tag,
   output logic [SIDE_BUSES-1:0]         staged_valid,
@@ -38,19 +36,28 @@ module iq_tag_delay
   logic                 load_valid;
   logic [TAG_W-1:0]     load_tag;
 
+  // A tag goes on its port's bus in the first free cycle from the one its latency names. The line can hold a tag
+  // at most two cycles after this one, so the cycle three after the grant is always free.
+  logic [3:0]           bus_cycle [SIDE_PORTS];
+
   always_comb begin
     for (int p = 0; p < SIDE_PORTS; p++) begin
-      for (int d = 0; d < 3; d++) begin
-        taken[p*3+d] = line_valid[p][d];
-      end
+      logic [2:0] lat;
+      logic [3:0] open_cycle;
+      lat = grant_lat[p*4 +: 3];
+      open_cycle[0] = lat[0] & ~line_valid[p][0];
+      open_cycle[1] = (lat[0] | lat[1]) & ~line_valid[p][1];
+      open_cycle[2] = (lat[0] | lat[1] | lat[2]) & ~line_valid[p][2];
+      open_cycle[3] = 1'b1;
+      bus_cycle[p] = open_cycle & ~(open_cycle << 1) & ~(open_cycle << 2) & ~(open_cycle << 3);
     end
   end
 
-  // port buses; a latency-1 grant comes straight from the merge, already masked
+  // port buses; a latency-1 grant comes straight from the merge and waits in the line when the bus is taken
   always_comb begin
     for (int p = 0; p < SIDE_PORTS; p++) begin
       near_valid[p] = line_valid[p][0] | direct_valid[p];
-      near_tag[p*TAG_W +: TAG_W] = ({TAG_W{line_valid[p][0]}} & line_tag[p][0]) | direct_tag[p*TAG_W +: TAG_W];
+      near_tag[p*TAG_W +: TAG_W] = line_valid[p][0] ? line_tag[p][0] : direct_tag[p*TAG_W +: TAG_W];
     end
     near_valid[SIDE_PORTS] = load_valid;
     near_tag[SIDE_PORTS*TAG_W +: TAG_W] = load_tag;
@@ -62,7 +69,7 @@ module iq_tag_delay
       for (int k = 0; k < 3; k++) begin
         logic insert;
         logic shift;
-        insert = grant_valid[p] & grant_dst_valid[p] & grant_lat[p*4+k+1];
+        insert = grant_valid[p] & grant_dst_valid[p] & bus_cycle[p][k+1];
         shift = (k < 2) ? line_valid[p][(k+1)%3] : 1'b0;
         line_tag_next[p][k] = insert ? grant_dst[p*TAG_W +: TAG_W] : line_tag[p][(k+1)%3];
         line_rob_next[p][k] = insert ? grant_rob[p*ROB_W +: ROB_W] : line_rob[p][(k+1)%3];
@@ -125,7 +132,6 @@ module iq_tag_delay
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       for (int p = 0; p < SIDE_PORTS; p++) begin
-        assert (!(line_valid[p][0] && direct_valid[p]));
         assert (direct_valid[p] == (grant_valid[p] & grant_dst_valid[p] & grant_lat[p*4]));
         assert (!direct_valid[p] || direct_tag[p*TAG_W +: TAG_W] == grant_dst[p*TAG_W +: TAG_W]);
       end

@@ -49,7 +49,7 @@ reason = "bank enables, and the request and acknowledge of the occupancy and sta
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.snapshot_*", "u_apb.clear*"]
-reason = "held while the request or acknowledge is up, and taken only after the synchronized handshake edge"
+reason = "the clear is set no later than the request rises and held until the access ends; the snapshot is taken as the request arrives and held until the next request, and pclk reads it only while the synchronized acknowledge is up"
 
 [[inserted]]
 hold = { scan_en = 0 }
