@@ -58,6 +58,7 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=peak",
       "+test=latency",
       "+test=duplicate",
@@ -65,9 +66,8 @@
       "+test=flush +seed=1",
       "+test=reset +seed=2",
       "+test=reset_apb +seed=3",
-      "+test=errors",
+      "+test=errors+apb",
       "+test=enable +seed=4",
-      "+test=apb",
       "+test=random +seed=5"
     ],
     "timescale": "1ns/1ps"

@@ -47,6 +47,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=peak",
       "+test=latency",
       "+test=duplicate",
@@ -54,9 +55,8 @@
       "+test=flush +seed=1",
       "+test=reset +seed=2",
       "+test=reset_apb +seed=3",
-      "+test=errors",
+      "+test=errors+apb",
       "+test=enable +seed=4",
-      "+test=apb",
       "+test=random +seed=5"
     ],
     "timescale": "1ns/1ps"

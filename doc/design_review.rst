@@ -29,7 +29,7 @@ from faults found in release 1.1. Rows marked open are not yet fixed.
      - medium
      - Since row 22 the bus refuses no nomination, so the oldest nomination of a port is always granted. The
        earlier fix, a hold on the retry's slot, is gone with the refusals.
-     - ``+test=starve``, with a bound on the oldest uop's wait
+     - ``+test=starve``, with the oldest uop's issue cycle and its tag by S+4
    * - R3
      - A load-return tag arriving 590 ps into the cycle had to cross to the outer bank, be compared and update
        the ready bits in the same cycle. About 50 ps remain after uncertainty and data derate, under 10 ps after

@@ -280,9 +280,9 @@ broadcast in cycle D-2 or earlier is never woken.
 Tag slots. Each issue port has one tag bus, and at most one tag is driven on it in a cycle. The tag of a uop
 granted in cycle S+1 with latency L is driven in the first cycle from S+L on in which no earlier grant of that
 port owns the bus, and that cycle then belongs to it. An earlier grant owns at most cycle S+3, so every tag is
-driven by cycle S+4, and the bus never refuses a nomination. A tag is late only when the port granted a uop of
-longer latency in one of the three cycles before, for example a latency-2 uop granted two cycles after a
-latency-4 uop. A late tag delays the uop's consumers, never the uop. A uop without a destination drives no tag
+driven by cycle S+4, and the bus never refuses a nomination. A tag is late when the tag of an earlier grant of
+the port owns its bus cycle, for example a latency-2 uop granted two cycles after a latency-4 uop, and a late tag
+can push the tags of the grants after it in turn. A late tag delays the uop's consumers, never the uop. A uop without a destination drives no tag
 and owns no bus cycle.
 
 Flush

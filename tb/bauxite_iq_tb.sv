@@ -112,6 +112,9 @@ module bauxite_iq_tb;
   int cycle = 0;
   int trace_from = -1;
   int trace_to = -1;
+  int merge_late = 0;
+  typedef string name_list_t[$];
+  name_list_t tests;
   event cycle_done;
   core_in_t applied;
   core_out_t sampled;
@@ -128,8 +131,8 @@ module bauxite_iq_tb;
   realtime core_rise_time = -1000.0;
   realtime apb_rise_time = -1000.0;
 
-  function automatic void fail(string text);
-    model.fail(text);
+  function automatic void fail(string text, bit shown = 0);
+    model.fail(text, shown);
   endfunction
 
   // clocks
@@ -378,17 +381,24 @@ module bauxite_iq_tb;
 
   // run start: both resets, then the credits of every enabled bank
   task automatic start_run();
-    rst_n = 0;
-    presetn = 0;
-    clocks_running = 1;
-    repeat (PRESET_CYCLES + 1) @(posedge pclk);
-    #1;
-    presetn = 1;
-    apb_armed = 1;
-    wait (cycle >= 40);
-    @(posedge clk);
-    #(period_ns / 8.0);
-    rst_n = 1;
+    if (clocks_running) begin
+      fork
+        core_reset(RESET_CYCLES, 0);
+        apb_reset();
+      join
+    end else begin
+      rst_n = 0;
+      presetn = 0;
+      clocks_running = 1;
+      repeat (PRESET_CYCLES + 1) @(posedge pclk);
+      #1;
+      presetn = 1;
+      apb_armed = 1;
+      wait (cycle >= 40);
+      @(posedge clk);
+      #(period_ns / 8.0);
+      rst_n = 1;
+    end
     wait_credits();
     repeat (PRESET_CYCLES) @(posedge pclk);
   endtask
@@ -396,11 +406,11 @@ module bauxite_iq_tb;
   task automatic wait_credits();
     int limit = cycle + 40;
     while (cycle < limit) begin
-      bit full = 1;
+      bit all = 1;
       for (int b = 0; b < BANKS; b++) begin
-        if (bank_enable[b] && rename.credits[b] != ENTRIES) full = 0;
+        if (bank_enable[b] && rename.first_credit_cycle[b] < 0) all = 0;
       end
-      if (full) return;
+      if (all) return;
       wait_cycles(1);
     end
     fail("credits not returned after reset");
@@ -504,13 +514,8 @@ module bauxite_iq_tb;
     wait_cycles(4);
     model.final_check();
     if (rename.unintended != 0) fail($sformatf("bench sent %0d lanes that it did not mean to be discarded", rename.unintended));
-    $display("FIGURE cycles %0d", cycle);
-    $display("FIGURE uops %0d", model.issued_total);
     $display("run %s: %0d uops issued, %0d lanes offered, %0d flushes, %0d apb accesses, peak %0d", test_name,
              model.issued_total, rename.lanes_offered, rename.flushes, apb_accesses, model.peak);
-    if (model.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", model.errors);
-    $finish;
   endtask
 
   // sustained four lanes a cycle, one per bank
@@ -756,67 +761,31 @@ module bauxite_iq_tb;
     int offset;
   } merge_item_t;
 
-  // issue cycles by the select and tag slot rules
-  function automatic void merge_expect(merge_item_t items[$], int ready[$], ref int issue[$]);
+  // issue and tag bus cycles by the select and tag slot rules
+  function automatic void merge_expect(merge_item_t items[$], int ready[$], ref int issue[$], ref int bus[$]);
     int base = ready[0];
-    bit granted[$];
-    bit busy[SIDE_PORTS][80];
-    bit hold_valid[SIDE_PORTS];
-    int hold_cycle[SIDE_PORTS];
-    int hold_age[SIDE_PORTS];
+    bit owned[SIDE_PORTS][80];
     issue.delete();
+    bus.delete();
     foreach (items[i]) begin
       if (ready[i] < base) base = ready[i];
       issue.push_back(-1);
-      granted.push_back(0);
+      bus.push_back(-1);
     end
-    foreach (hold_valid[p]) begin
-      hold_valid[p] = 0;
-      hold_cycle[p] = 0;
-      hold_age[p] = 0;
-      foreach (busy[p][k]) busy[p][k] = 0;
-    end
+    foreach (owned[p, k]) owned[p][k] = 0;
     for (int c = 0; c < 70; c++) begin
       for (int p = 0; p < SIDE_PORTS; p++) begin
-        int oldest = -1;
-        int grant = -1;
-        bit refused = 0;
-        int retry = 0;
-        bit nominated[$];
 
-        // nominations: a half leaves out the entry it nominated in the previous cycle
+        // a half leaves out the entry it nominated in the previous cycle, and the oldest nomination is granted
         foreach (items[i]) begin
           int since = c - (ready[i] - base);
-          nominated.push_back(!granted[i] && items[i].port == p && since >= 0 && since % 2 == 0);
-          if (nominated[i] && oldest < 0) oldest = i;
-        end
-        if (oldest < 0) continue;
-
-        // oldest refused for a taken slot holds its retry
-        if (busy[p][c + items[oldest].lat]) begin
-          refused = 1;
-          retry = c + 2 + items[oldest].lat;
-          if (items[oldest].lat == 1 && busy[p][retry]) retry = c + 5;
-        end
-
-        // oldest eligible
-        foreach (items[i]) begin
-          int bus = c + items[i].lat;
-          if (!nominated[i] || grant >= 0) continue;
-          if (busy[p][bus]) continue;
-          if (hold_valid[p] && hold_cycle[p] == bus && hold_age[p] < i) continue;
-          if (refused && retry == bus && oldest < i) continue;
-          grant = i;
-        end
-        if (grant >= 0) begin
-          granted[grant] = 1;
-          issue[grant] = base + c + 4;
-          busy[p][c + items[grant].lat] = 1;
-        end
-        if (refused) begin
-          hold_valid[p] = 1;
-          hold_cycle[p] = retry;
-          hold_age[p] = oldest;
+          int slot = c + items[i].lat;
+          if (issue[i] >= 0 || items[i].port != p || since < 0 || since % 2 != 0) continue;
+          while (owned[p][slot]) slot++;
+          owned[p][slot] = 1;
+          issue[i] = base + c + 4;
+          bus[i] = base + slot;
+          break;
         end
       end
     end
@@ -902,6 +871,7 @@ module bauxite_iq_tb;
       int ready[$];
       int index[$];
       int issue[$];
+      int bus[$];
       foreach (items[i]) begin
         if (items[i].side != side) continue;
         own.push_back(items[i]);
@@ -909,13 +879,19 @@ module bauxite_iq_tb;
         index.push_back(i);
       end
       if (own.size() == 0) continue;
-      merge_expect(own, ready, issue);
+      merge_expect(own, ready, issue, bus);
       foreach (own[k]) begin
         rn_uop u = uops[index[k]];
+        int seen = model.tag_bus_cycle(u.rob);
         if (!u.issued || u.issued_cycle != issue[k]) begin
           fail($sformatf("side %0d, uops oldest first%s: uop %0d (rob 0x%03h) issued in cycle %0d, expected %0d",
                          side, merge_text(own), k, u.rob, u.issued ? u.issued_cycle : -1, issue[k]));
+        end else if (seen != bus[k]) begin
+          fail($sformatf("side %0d, uops oldest first%s: uop %0d (rob 0x%03h) tag in bus cycle %0d, expected %0d",
+                         side, merge_text(own), k, u.rob, seen, bus[k]));
         end
+        if (bus[k] > issue[k]) fail($sformatf("bench: tag of uop %0d expected after cycle S+4", k));
+        if (bus[k] > issue[k] - 4 + own[k].lat) merge_late++;
       end
     end
   endtask
@@ -932,9 +908,10 @@ module bauxite_iq_tb;
 
   // select cases of one side
   function automatic void merge_cases(int side, ref merge_item_t flat[$], ref int sizes[$]);
+    int fill[3][3] = '{'{4, 4, 4}, '{4, 3, 2}, '{2, 3, 4}};
     for (int port = 0; port < SIDE_PORTS; port++) begin
 
-      // age order between every two halves, also with the younger one refused
+      // age order between every two halves, also behind an earlier grant of longer latency
       for (int older = 0; older < 4; older++) begin
         for (int younger = 0; younger < 4; younger++) begin
           int third = 0;
@@ -950,7 +927,7 @@ module bauxite_iq_tb;
         end
       end
 
-      // oldest refused for a taken slot, a second uop woken up to two cycles later
+      // oldest uop whose tag cycle an earlier grant owns, a second uop woken up to two cycles later
       for (int position = 0; position < 4; position++) begin
         int other = (position + 1 + port) % 4;
         int third = 0;
@@ -961,15 +938,15 @@ module bauxite_iq_tb;
               merge_item_t taker = merge_item(side, third, port, lat + 1, -1);
               merge_item_t oldest = merge_item(side, position, port, lat, 0);
               merge_item_t next = merge_item(side, other, port, second, after);
-              bit retry_slot = second == lat + 2 - after;
-              if (after == 0 ? second == lat : !retry_slot) continue;
+              bit next_slot = second == lat + 2 - after;
+              if (after == 0 ? second == lat : !next_slot) continue;
               flat.push_back(taker);
               flat.push_back(oldest);
               flat.push_back(next);
               sizes.push_back(3);
               if (after == 0) continue;
 
-              // no slot taken, then the second uop older than the refused one
+              // no earlier grant, then the second uop older than the delayed one
               flat.push_back(oldest);
               flat.push_back(next);
               sizes.push_back(2);
@@ -980,6 +957,13 @@ module bauxite_iq_tb;
             end
           end
         end
+      end
+
+      // latency-1 uop after three grants in a row, its tag as late as S+4 when they own its three cycles
+      foreach (fill[f]) begin
+        for (int k = 0; k < 3; k++) flat.push_back(merge_item(side, (k + port + f) % 4, port, fill[f][k], k - 3));
+        flat.push_back(merge_item(side, (3 + port + f) % 4, port, 1, 0));
+        sizes.push_back(4);
       end
     end
   endfunction
@@ -1002,11 +986,16 @@ module bauxite_iq_tb;
       east_at += east_sizes[n];
       merge_case(both);
     end
+    $display("FIGURE merge_cases %0d", west_sizes.size());
+    $display("FIGURE merge_late_tags %0d", merge_late);
+    if (merge_late == 0) fail("bench: no select case delayed a tag");
   endtask
 
-  // oldest uop against a stream of younger, longer-latency uops bound to one port
+  // Oldest uop X against a stream of younger, longer-latency uops bound to one port. X is granted as soon as it is
+  // nominated, and its tag is driven by cycle S+4.
   task automatic test_starve();
     int worst = 0;
+    int late = 0;
     int cases[6][3] = '{'{1, 2, 0}, '{1, 2, 1}, '{1, 3, 0}, '{2, 4, 0}, '{1, 4, 1}, '{2, 3, 1}};
     start_run();
     for (int n = 0; n < 12; n++) begin
@@ -1030,17 +1019,25 @@ module bauxite_iq_tb;
       rename.release_load(ld);
       wait_issued(x, 80);
       first = ld.presented_cycle + (side == 0 ? 6 : 7);
-      if (!x.issued) fail($sformatf("oldest uop X (latency %0d) starved by latency-%0d uops", x_lat, s_lat));
-      else begin
-        if (x.issued_cycle - first > worst) worst = x.issued_cycle - first;
-        if (x.issued_cycle > first + 4) begin
-          fail($sformatf("oldest uop X (latency %0d) issued in cycle %0d, at most %0d allowed against latency-%0d uops",
-                         x_lat, x.issued_cycle, first + 4, s_lat));
+      expect_issue(x, first, $sformatf("oldest uop X (latency %0d) behind latency-%0d uops", x_lat, s_lat));
+      wait_cycles(2);
+      if (x.issued) begin
+        int nominated = x.issued_cycle - 4;
+        int bus = model.tag_bus_cycle(x.rob);
+        if (bus < 0) fail($sformatf("tag of oldest uop X (rob 0x%03h) not placed", x.rob));
+        else if (bus > nominated + 4) begin
+          fail($sformatf("tag of oldest uop X (latency %0d) in bus cycle %0d, after S+4 = %0d", x_lat, bus,
+                         nominated + 4));
+        end else begin
+          if (bus - nominated - x_lat > worst) worst = bus - nominated - x_lat;
+          if (bus > nominated + x_lat) late++;
         end
       end
       drain();
     end
-    $display("FIGURE starve_max_wait %0d", worst);
+    $display("FIGURE starve_max_tag_delay %0d", worst);
+    $display("FIGURE starve_late_tags %0d", late);
+    if (late == 0) fail("bench: no stream delayed the tag of X");
     test_merge_cases();
     finish_run();
   endtask
@@ -1115,6 +1112,42 @@ module bauxite_iq_tb;
             expect_issue(older, older.cycle + 6, "older uop across a flush of a delayed tag");
             if (producer.issued) fail($sformatf("latency-%0d producer flushed %0d cycles after its grant issued", lat, k - 1));
             if (consumer.issued) fail($sformatf("consumer of a latency-%0d producer flushed before its tag issued", lat));
+          end
+        end
+      end
+    end
+
+    // Bus cycle of a removed tag, free for a grant after the flush and still owned for a grant in the flush cycle.
+    // The young uop is granted in D+3 and the older one in D+5 on the same port, with the bus cycle that the older
+    // one's latency names owned by the young one's tag. The flush is in D+4 or D+5.
+    for (int side = 0; side < 2; side++) begin
+      for (int cls = 1; cls <= 3; cls++) begin
+        for (int lat = 1; lat <= 2; lat++) begin
+          for (int late = 0; late < 2; late++) begin
+            rn_load ld = rename.new_load(side, 1, cycle);
+            rn_uop older = rename.make_uop(2 * side, cls, lat, 1);
+            rn_uop young = rename.make_uop(2 * side + 1, cls, lat + 2, 1);
+            rn_group g = new();
+            int bus;
+            older.src1_load = ld;
+            g.items = '{older, young};
+            send(g);
+            wait_cycles(1);
+            rename.release_load(ld);
+            wait_cycles(2 + late);
+            flush_now(older);
+            wait_cycles(12);
+            if (ld.presented_cycle != g.cycle + 2 || rename.last_flush_cycle != g.cycle + 4 + late) begin
+              fail("bench: load or flush not in its cycle");
+            end
+            expect_issue(older, g.cycle + 8, "older uop granted after a flush");
+            if (young.issued) fail($sformatf("latency-%0d uop flushed after its grant issued", lat + 2));
+            bus = model.tag_bus_cycle(older.rob);
+            if (bus != g.cycle + 4 + lat + late) begin
+              string when = late ? "in the cycle of" : "the cycle after";
+              fail($sformatf("latency-%0d uop granted %s the flush of its bus cycle owner: tag in cycle %0d, expected %0d",
+                             lat, when, bus, g.cycle + 4 + lat + late));
+            end
           end
         end
       end
@@ -1619,6 +1652,60 @@ module bauxite_iq_tb;
     finish_run();
   endtask
 
+  // Four independent uops a cycle, one per bank, from the cycle after the reset credits appear. The warm-up covers
+  // the queue filling up when issue falls behind. +mix selects the latencies, +lanes=random puts banks in random lanes.
+  task automatic test_sustained();
+    int warm_up = 2000;
+    int window = 16000;
+    string mix = "long";
+    string lanes = "fixed";
+    int first_credit = 0;
+    int start;
+    longint issued_start;
+    longint offered_start;
+    int queue_start;
+    real rate;
+    void'($value$plusargs("mix=%s", mix));
+    void'($value$plusargs("lanes=%s", lanes));
+    traffic_defaults();
+    rename.class0_pct = 100;
+    rename.dst_pct = 100;
+    rename.src_pct = 0;
+    rename.load_pct = 0;
+    rename.lane_per_bank = lanes != "random";
+    case (mix)
+      "long": rename.lat_weight = '{0, 1, 0, 1};
+      "weighted": rename.lat_weight = '{4, 2, 2, 2};
+      "even": rename.lat_weight = '{1, 1, 1, 1};
+      default: fail($sformatf("bench: unknown mix %s", mix));
+    endcase
+    start_run();
+    foreach (rename.first_credit_cycle[b]) begin
+      if (rename.first_credit_cycle[b] > first_credit) first_credit = rename.first_credit_cycle[b];
+      if (rename.first_lane_cycle[b] != rename.first_credit_cycle[b] + 1) fail("bench: first lane not after the credits");
+    end
+    while (cycle < first_credit + warm_up) wait_cycles(1);
+
+    // measured window
+    start = cycle;
+    issued_start = model.issued_total;
+    offered_start = rename.lanes_offered;
+    queue_start = model.pending.size();
+    wait_cycles(window);
+    rate = real'(model.issued_total - issued_start) / window;
+    $display("FIGURE sustained_rate %0.4f", rate);
+    $display("FIGURE sustained_offer_rate %0.4f", real'(rename.lanes_offered - offered_start) / window);
+    $display("FIGURE sustained_queue %0d", queue_start);
+    $display("FIGURE sustained_window %0d", window);
+    if (rename.held_back != 0) fail($sformatf("bench: rename held back lanes in %0d cycles", rename.held_back));
+    if (rename.tags_short != 0) fail($sformatf("bench: %0d lanes sent without a free tag", rename.tags_short));
+    if (rate < 3.96) begin
+      fail($sformatf("sustained issue rate %0.4f over cycles %0d to %0d, below 3.96 for four a cycle", rate, start,
+                     cycle - 1), 1);
+    end
+    finish_run();
+  endtask
+
   // everything at random
   task automatic test_random();
     start_run();
@@ -1658,24 +1745,45 @@ module bauxite_iq_tb;
     model = new();
     rename = new();
     $display("run %s seed %0d clk %0.3f ns pclk offset %0.3f ns", test_name, seed, period_ns, pclk_offset);
-    case (test_name)
-      "workload": test_workload();
-      "peak": test_peak();
-      "latency": test_latency();
-      "duplicate": test_duplicate();
-      "starve": test_starve();
-      "flush": test_flush();
-      "reset": test_reset();
-      "reset_apb": test_reset_apb();
-      "errors": test_errors();
-      "enable": test_enable();
-      "apb": test_apb();
-      "random": test_random();
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test_name);
-        $finish;
-      end
-    endcase
+
+    // tests joined by + run one after another, each from both resets
+    tests = split_names(test_name);
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "workload": test_workload();
+        "sustained": test_sustained();
+        "peak": test_peak();
+        "latency": test_latency();
+        "duplicate": test_duplicate();
+        "starve": test_starve();
+        "flush": test_flush();
+        "reset": test_reset();
+        "reset_apb": test_reset_apb();
+        "errors": test_errors();
+        "enable": test_enable();
+        "apb": test_apb();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE uops %0d", model.issued_total);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
   end
+
+  function automatic name_list_t split_names(string text);
+    name_list_t names;
+    int from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == "+") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    return names;
+  endfunction
 
 endmodule

@@ -68,12 +68,12 @@ package iq_model_pkg;
     int side;
   } broadcast_t;
 
-  // an issued uop whose tag is due on wk_ after its issue cycle
+  // an issued uop with a destination, its tag bus cycle not yet checked
   typedef struct {
-    int bus;
-    int wk_cycle;
     int id;
-  } expect_t;
+    int port;
+    int grant;
+  } grant_t;
 
   class iq_uop;
     int id;
@@ -95,7 +95,7 @@ package iq_model_pkg;
     uop_state_e state;
     int issued;
     int removed;
-    int broadcast;
+    int bus_cycle;
   endclass
 
   // credits of one bank as rename holds them, and what the block still owes
@@ -170,7 +170,14 @@ package iq_model_pkg;
     bit wk_matched[WK_BUSES][RING];
     bit ld_seen[2][RING];
     bit [TAG_W-1:0] ld_seen_tag[2][RING];
-    expect_t expected[$];
+    grant_t grants[$];
+
+    // bus cycles owned by granted uops that issued, per port
+    int owner_cycle[PORTS][RING];
+
+    // flushes, with the removed uops that have a destination per port
+    int flush_cycle[RING];
+    int flush_removed[RING][PORTS];
 
     // figures
     longint issued_total;
@@ -198,10 +205,10 @@ package iq_model_pkg;
       reset_start = -1000;
     endfunction
 
-    function void fail(string text);
+    function void fail(string text, bit shown = 0);
       errors++;
       messages++;
-      if (messages <= MAX_MESSAGES) $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+      if (messages <= MAX_MESSAGES || shown) $display("BENCH FAIL: cycle %0d: %s", cycle, text);
     endfunction
 
     static function int bus_of_port(int port);
@@ -337,9 +344,14 @@ package iq_model_pkg;
       pointer[0] = 0;
       pointer[1] = 0;
       status = 0;
-      expected.delete();
+      grants.delete();
       foreach (history[tag]) history[tag].delete();
       for (int k = 0; k < RING; k++) begin
+        flush_cycle[k] = -1000;
+        for (int port = 0; port < PORTS; port++) begin
+          owner_cycle[port][k] = -1000;
+          flush_removed[k][port] = 0;
+        end
         for (int bus = 0; bus < WK_BUSES; bus++) begin
           wk_seen[bus][k] = 0;
           wk_matched[bus][k] = 0;
@@ -472,35 +484,29 @@ package iq_model_pkg;
           fail($sformatf("%s issues in cycle %0d, earliest allowed %0d", uop_text(u), t, earliest(u)));
         end
         if (u.dst_valid) begin
-          int bus = bus_of_port(port);
-          int wk_cycle = t - 3 + u.lat;
-          if (wk_cycle <= t) match_broadcast(bus, wk_cycle, u);
-          else begin
-            expect_t e;
-            e.bus = bus;
-            e.wk_cycle = wk_cycle;
-            e.id = u.id;
-            expected.push_back(e);
-          end
+          grant_t g;
+          g.id = u.id;
+          g.port = port;
+          g.grant = t - 3;
+          grants.push_back(g);
         end
       end
       last_issue_count = count;
       if (count > peak) peak = count;
 
-      // delayed tags due in this cycle
-      for (int i = expected.size() - 1; i >= 0; i--) begin
-        if (expected[i].wk_cycle == t) begin
-          match_broadcast(expected[i].bus, t, uops[expected[i].id]);
-          expected.delete(i);
-        end
+      // Tag bus cycles of the grants of cycle t-4. Every bus cycle that such a grant can own, up to t-1, is on wk_
+      // by now, and the grants of a port are taken in grant order.
+      while (grants.size() > 0 && grants[0].grant <= t - 4) begin
+        place_tag(grants[0]);
+        void'(grants.pop_front());
       end
 
-      // port buses of cycle t-2 that no issued uop claims
-      if (t - 2 >= reset_end) begin
-        int w = t - 2;
+      // port buses of cycle t-4 that no issued uop owns
+      if (t - 3 >= reset_end) begin
+        int c = t - 4;
         for (int bus = 0; bus < WK_BUSES; bus++) begin
           if (bus == 3 || bus == 7) continue;
-          if (wk_seen[bus][w % RING] && !wk_matched[bus][w % RING]) claim_removed(bus, w);
+          if (wk_seen[bus][(c + 1) % RING] && !wk_matched[bus][(c + 1) % RING]) claim_removed(bus, c);
         end
       end
 
@@ -555,32 +561,82 @@ package iq_model_pkg;
       status_history[t % (RING * 8)] = status;
     endfunction
 
-    function void match_broadcast(int bus, int wk_cycle, iq_uop u);
-      int slot = wk_cycle % RING;
-      if (!wk_seen[bus][slot] || wk_matched[bus][slot] || wk_seen_tag[bus][slot] != u.dst) begin
-        fail($sformatf("%s issued in cycle %0d, its tag 0x%02h not on wk bus %0d in cycle %0d", uop_text(u), u.issued,
-                       u.dst, bus, wk_cycle));
-        return;
-      end
-      wk_matched[bus][slot] = 1;
-      u.broadcast = wk_cycle;
+    function bit owned(int port, int c);
+      return owner_cycle[port][c % RING] == c;
     endfunction
 
-    // a tag on a port bus without an issue: a granted uop removed by a flush
-    function void claim_removed(int bus, int w);
-      bit [TAG_W-1:0] tag = wk_seen_tag[bus][w % RING];
+    // removed uops of the flushes in cycles g and g+1 that can own bus cycles against a grant in cycle g
+    function int removed_owners(int port, int g, output int first_flush);
+      int count = 0;
+      first_flush = NEVER;
+      for (int f = g + 1; f >= g; f--) begin
+        if (flush_cycle[f % RING] != f) continue;
+        count += flush_removed[f % RING][port];
+        first_flush = f;
+      end
+      if (first_flush != NEVER && count > g - first_flush + 2) count = g - first_flush + 2;
+      return count;
+    endfunction
+
+    // The tag takes the first bus cycle from grant+lat-1 on that no earlier grant of the port owns. A grant in a
+    // flush cycle or the one before also finds cycles owned by removed grants that never issued, and the model
+    // cannot see those. It accepts a later cycle then, up to one skipped cycle per removed grant, where a skipped
+    // cycle after the flush may look free and one up to the flush must carry another tag (claimed below).
+    function void place_tag(grant_t g);
+      iq_uop u = uops[g.id];
+      int bus = bus_of_port(g.port);
+      int due = g.grant + u.lat - 1;
+      int expected = -1;
+      int first_flush;
+      int spare = removed_owners(g.port, g.grant, first_flush);
+      for (int c = due; c <= g.grant + 3; c++) begin
+        int slot = (c + 1) % RING;
+        bit seen = wk_seen[bus][slot] && !wk_matched[bus][slot];
+        if (owned(g.port, c)) continue;
+        if (expected < 0) expected = c;
+        if (seen && wk_seen_tag[bus][slot] == u.dst) begin
+          wk_matched[bus][slot] = 1;
+          owner_cycle[g.port][c % RING] = c;
+          u.bus_cycle = c;
+          return;
+        end
+        if (spare == 0 || !(seen || c > first_flush)) break;
+        spare--;
+      end
+      if (expected < 0) begin
+        fail($sformatf("%s issued in cycle %0d: bus cycles %0d to %0d of port %0d all owned by earlier grants",
+                       uop_text(u), u.issued, due, g.grant + 3, g.port));
+        return;
+      end
+      fail($sformatf("%s issued in cycle %0d, its tag 0x%02h not on tag bus %0d in cycle %0d (wk_ cycle %0d)",
+                     uop_text(u), u.issued, u.dst, bus, expected, expected + 1));
+      owner_cycle[g.port][expected % RING] = expected;
+    endfunction
+
+    // bus cycle of an issued uop's tag, -1 when it has none or it is not yet placed
+    function int tag_bus_cycle(bit [ROB_W-1:0] rob);
+      for (int i = uops.size() - 1; i >= 0; i--) begin
+        if (uops[i].rob == rob && uops[i].state == UOP_ISSUED) return uops[i].bus_cycle;
+      end
+      return -1;
+    endfunction
+
+    // a tag on a port bus in bus cycle c without an issue: a granted uop removed by a flush in c or later
+    function void claim_removed(int bus, int c);
+      int slot = (c + 1) % RING;
+      bit [TAG_W-1:0] tag = wk_seen_tag[bus][slot];
       int port = bus < 4 ? bus : bus - 1;
       for (int i = uops.size() - 1; i >= 0; i--) begin
         iq_uop u = uops[i];
-        if (u.dispatched < w - 400) break;
-        if (u.state != UOP_REMOVED || !u.dst_valid || u.dst != tag || u.port != port || u.broadcast >= 0) continue;
-        if (u.removed < w - 1) continue;
-        if (w - 1 < u.dispatched + 2 + u.lat) continue;
-        u.broadcast = w;
-        wk_matched[bus][w % RING] = 1;
+        if (u.dispatched < c - 400) break;
+        if (u.state != UOP_REMOVED || !u.dst_valid || u.dst != tag || u.port != port || u.bus_cycle >= 0) continue;
+        if (u.removed < c) continue;
+        if (c < u.dispatched + 2 + u.lat) continue;
+        u.bus_cycle = c;
+        wk_matched[bus][slot] = 1;
         return;
       end
-      fail($sformatf("wk bus %0d shows tag 0x%02h in cycle %0d of no granted producer", bus, tag, w));
+      fail($sformatf("tag bus %0d shows tag 0x%02h in cycle %0d of no granted producer", bus, tag, c));
     endfunction
 
     function void dispatch(int t, core_in_t in);
@@ -628,7 +684,7 @@ package iq_model_pkg;
         u.payload = in.dsp_payload[PAYLOAD_W*lane +: PAYLOAD_W];
         u.dispatched = t;
         u.state = UOP_PENDING;
-        u.broadcast = -1;
+        u.bus_cycle = -1;
         if (u.cls == 0) begin
           u.port = 3 * u.side + pointer[u.side];
           pointer[u.side] = (pointer[u.side] + 1) % 3;
@@ -649,12 +705,15 @@ package iq_model_pkg;
       foreach (pending[rob]) begin
         if (rob_older(flush_rob, ROB_W'(rob))) robs.push_back(rob);
       end
+      flush_cycle[t % RING] = t;
+      foreach (flush_removed[t % RING][port]) flush_removed[t % RING][port] = 0;
       foreach (robs[i]) begin
         iq_uop u = uops[pending[robs[i]]];
         pending.delete(robs[i]);
         u.state = UOP_REMOVED;
         u.removed = t;
         removed[u.bank]++;
+        if (u.dst_valid) flush_removed[t % RING][u.port]++;
       end
       foreach (removed[b]) owe(b, t, t + 5, removed[b]);
     endfunction
@@ -672,7 +731,7 @@ package iq_model_pkg;
                          ENTRIES));
         end
       end
-      if (expected.size() != 0) fail("delayed tags still expected at the end");
+      if (grants.size() != 0) fail("tags of issued uops still unchecked at the end");
     endfunction
 
   endclass

@@ -80,6 +80,7 @@ package iq_rename_pkg;
     int flush_permille = 0;
     int flush_burst_pct = 0;
     int max_inflight = 200;
+    bit lane_per_bank = 0;
     bit junk_in_reset;
 
     // directed requests
@@ -109,6 +110,8 @@ package iq_rename_pkg;
     int cycle;
     int lanes_offered;
     int unintended;
+    int held_back;
+    int tags_short;
     int flushes;
     int last_flush_cycle;
     int first_credit_cycle[BANKS];
@@ -124,6 +127,8 @@ package iq_rename_pkg;
       cycle = 0;
       lanes_offered = 0;
       unintended = 0;
+      held_back = 0;
+      tags_short = 0;
       flushes = 0;
       last_flush_cycle = -10;
       reset_state();
@@ -389,6 +394,7 @@ package iq_rename_pkg;
         end
         g.cycle = t;
       end
+      if (random_on && rob_list.size() >= max_inflight) held_back++;
       if (random_on && rob_list.size() < max_inflight) begin
         int order[$] = '{0, 1, 2, 3};
         order.shuffle();
@@ -402,7 +408,8 @@ package iq_rename_pkg;
           end
           if (used || free_lanes.size() == 0 || credits[b] < 1) continue;
           if ($urandom_range(99) >= bank_pct[b]) continue;
-          lanes[free_lanes[$urandom_range(free_lanes.size() - 1)]] = random_uop(b);
+          if (!lane_per_bank) lanes[free_lanes[$urandom_range(free_lanes.size() - 1)]] = random_uop(b);
+          else if (lanes[b] == null) lanes[b] = random_uop(b);
         end
         if ($urandom_range(99) < load_pct) void'(new_load($urandom_range(1), 0, t));
       end
@@ -416,8 +423,10 @@ package iq_rename_pkg;
         bind_source(u, 1);
         if (u.dst_valid) begin
           int tag = allocate_tag(t);
-          if (tag < 0) u.dst_valid = 0;
-          else u.dst = TAG_W'(tag);
+          if (tag < 0) begin
+            u.dst_valid = 0;
+            tags_short++;
+          end else u.dst = TAG_W'(tag);
         end
         if (!u.dst_valid) u.dst = TAG_W'($urandom());
         e = new_entry();
