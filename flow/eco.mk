@@ -52,8 +52,22 @@ BANK_ECO_EXTRA_TCL ?= $(ECO_ROOT)/flow/scripts/eco_bank_setup.tcl
 
 # the bank is routed again in full, every net on its global-route guides (see eco_hold.tcl)
 BANK_ECO_REROUTE_ALL ?= 1
-BANK_ECO_FLOW = $(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
+
+# The bank's ECO runs in two passes. The first repairs on the routed bank's parasitics, partly estimated where it
+# changes nets, and its full reroute moves the worst setup path by about a picosecond (-0.12 ps at SS on
+# occ_count[4] in release-1.2, +0.93 ps estimated). The second repairs what is left on extracted parasitics alone,
+# to a wider margin and with the closing passes, and its result is the bank's layout.
+BANK_ECO_FIRST = eco1
+BANK_ECO_SECOND_CORES ?= 14
+BANK_ECO_SECOND_MARGIN ?= 10
+BANK_ECO_FIRST_FLOW = $(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(BANK_ECO_FIRST) \
+  $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) \
+  ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
+BANK_ECO_FLOW = $(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" NUM_CORES=$(BANK_ECO_SECOND_CORES) \
+  FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(BANK_ECO_SECOND_MARGIN) ECO_SETUP_CLOSING=1 \
+  ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
+BANK_ECO_FIRST_RESULTS = $(BANK_WORK)/results/asap7/iq_bank/$(BANK_ECO_FIRST)
+BANK_ECO_FIRST_REPORTS = $(BANK_WORK)/reports/asap7/iq_bank/$(BANK_ECO_FIRST)
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/iq_bank/$(ECO_VARIANT)
 BANK_ECO_REPORTS = $(BANK_WORK)/reports/asap7/iq_bank/$(ECO_VARIANT)
 
@@ -74,24 +88,35 @@ TOP_ECO_CHECKED ?= $(TOP_ECO_RESULTS)
 
 bank-eco: bank-final
 
-# The ECO runs once for each routed bank: its stamp is written only after the gate passes, and a new routed bank
-# makes it run again.
+# Each pass runs once for each database it starts from: its stamp is written only after its gate passes, and a new
+# routed bank makes both run again.
+BANK_ECO_FIRST_STAMP = $(BANK_ECO_FIRST_REPORTS)/eco_passed
 BANK_ECO_STAMP = $(BANK_ECO_REPORTS)/eco_passed
-.PHONY: bank-closed
+.PHONY: bank-closed do-bank-eco-first
 bank-closed: $(BANK_ECO_STAMP)
 
-$(BANK_ECO_STAMP): $(BANK_RESULTS)/6_final.odb
+$(BANK_ECO_FIRST_STAMP): $(BANK_RESULTS)/6_final.odb
+	rm -f $@
+	$(MAKE) do-bank-eco-first
+	touch $@
+
+$(BANK_ECO_STAMP): $(BANK_ECO_FIRST_STAMP)
 	rm -f $@
 	$(MAKE) do-bank-eco
 	touch $@
 
+do-bank-eco-first:
+	$(call eco_gate,$(BANK_ECO_FIRST_FLOW),$(BANK_RESULTS),$(BANK_ECO_FIRST_REPORTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP),before,)
+	$(call eco_repair,$(BANK_ECO_FIRST_FLOW),$(BANK_RESULTS),$(BANK_ECO_FIRST_RESULTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP))
+	$(call eco_gate,$(BANK_ECO_FIRST_FLOW),$(BANK_ECO_FIRST_RESULTS),$(BANK_ECO_FIRST_REPORTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP),after,before)
+
 do-bank-eco:
 	$(MAKE) do-bank-eco-before
-	$(call eco_repair,$(BANK_ECO_FLOW),$(BANK_RESULTS),$(BANK_ECO_RESULTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP))
+	$(call eco_repair,$(BANK_ECO_FLOW),$(BANK_ECO_FIRST_RESULTS),$(BANK_ECO_RESULTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP))
 	$(MAKE) do-bank-eco-check
 
 do-bank-eco-before:
-	$(call eco_gate,$(BANK_ECO_FLOW),$(BANK_RESULTS),$(BANK_ECO_REPORTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP),before,)
+	$(call eco_gate,$(BANK_ECO_FLOW),$(BANK_ECO_FIRST_RESULTS),$(BANK_ECO_REPORTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP),before,)
 
 do-bank-eco-check:
 	$(call eco_gate,$(BANK_ECO_FLOW),$(BANK_ECO_CHECKED),$(BANK_ECO_REPORTS),$(BANK_ECO_SDC),$(BANK_ECO_TYP),$(ECO_CHECK_TAG),before)

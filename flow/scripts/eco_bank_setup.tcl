@@ -128,11 +128,14 @@ puts "eco_bank_setup: $swapped of [llength $ends] registers below $setup_margin 
 report_slack registers
 
 # what is left, on the routed parasitics
-# Pin swaps and the closing threshold-voltage pass stay off. Swapped nets lose their extracted parasitics to
-# global-route estimates, which cost the bank's worst end 5 to 8 ps in trials, and the closing pass moved some fifty
-# cells to SLVT for 0.2 ps.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
-  -skip_crit_vt_swap -verbose
+# Pin swaps stay off, since swapped nets lose their extracted parasitics to global-route estimates, which cost the
+# bank's worst end 5 to 8 ps in trials. The closing passes moved some fifty cells to SLVT for 0.2 ps, so only the
+# second ECO pass (ECO_SETUP_CLOSING) takes them.
+set setup_options {-skip_pin_swap -skip_gate_cloning}
+if {![env_var_exists_and_non_empty ECO_SETUP_CLOSING] || !$::env(ECO_SETUP_CLOSING)} {
+  lappend setup_options -skip_last_gasp -skip_crit_vt_swap
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 report_slack setup
 
 # The setup repair sizes and buffers without regard to hold, so hold is repaired again to the stage's margin, which
