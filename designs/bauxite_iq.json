@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sustained",
-      "+test=peak",
+      "+test=peak+age",
       "+test=latency",
       "+test=duplicate",
       "+test=starve",

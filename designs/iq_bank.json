@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sustained",
-      "+test=peak",
+      "+test=peak+age",
       "+test=latency",
       "+test=duplicate",
       "+test=starve",

@@ -8,6 +8,7 @@ module bauxite_iq_tb;
   localparam int RESET_CYCLES = 36;
   localparam int PRESET_CYCLES = 4;
   localparam int APB_MAX_WAITS = 10;
+  localparam int EDGES = 1024;
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_BANK_EN = 8'h04;
   localparam bit [7:0] ADDR_STATUS = 8'h08;
@@ -127,6 +128,8 @@ module bauxite_iq_tb;
   bit apb_armed = 0;
   int apb_max_waits = 0;
   int apb_accesses = 0;
+  int apb_ready_cycle = 0;
+  realtime clk_edge[EDGES];
   realtime core_fall_time = -1000.0;
   realtime core_rise_time = -1000.0;
   realtime apb_rise_time = -1000.0;
@@ -179,6 +182,7 @@ module bauxite_iq_tb;
       -> cycle_done;
       @(posedge clk);
       cycle++;
+      clk_edge[cycle % EDGES] = $realtime;
       #(period_ns / 4.0);
       applied = rename.plan(cycle, !rst_n);
       dsp_valid = applied.dsp_valid;
@@ -221,6 +225,14 @@ module bauxite_iq_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);
   endtask
+
+  // clk cycle in progress at time t
+  function automatic int cycle_at(realtime t);
+    for (int c = cycle; c > 0 && c > cycle - EDGES + 1; c--) begin
+      if (clk_edge[c % EDGES] <= t) return c;
+    end
+    return 0;
+  endfunction
 
   // core reset at its minimum length, asserted between clk edges
   task automatic core_reset(int low_cycles = RESET_CYCLES, bit junk = 1);
@@ -291,6 +303,7 @@ module bauxite_iq_tb;
       if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         error = apb_pslverr;
+        apb_ready_cycle = cycle_at($realtime - PCLK_PERIOD / 2.0);
         @(posedge pclk);
         break;
       end
@@ -309,7 +322,10 @@ module bauxite_iq_tb;
     apb_penable = 0;
     apb_lock = 0;
     apb_accesses++;
-    if (abandoned) return;
+    if (abandoned) begin
+      if (write && addr == ADDR_STATUS) model.status_unknown(wdata[1:0]);
+      return;
+    end
 
     // response against the register map
     if (waits > apb_max_waits) apb_max_waits = waits;
@@ -335,7 +351,9 @@ module bauxite_iq_tb;
         if (error && !write && rdata !== 0) fail($sformatf("apb read of 0x%02h with pslverr returns 0x%08h", addr, rdata));
         if (!error && view == 0 && !write && addr == ADDR_STATUS) model.check_status(rdata, first, last);
         if (!error && view == 0 && !write && addr == ADDR_OCCUPANCY) model.check_occupancy(rdata, first, last);
-        if (!error && view == 0 && write && addr == ADDR_STATUS) model.status_clear(wdata[1:0]);
+        if (!error && view == 0 && write && addr == ADDR_STATUS) begin
+          model.status_clear(wdata[1:0], first, apb_ready_cycle);
+        end
       end
       default: begin
         if (!error) fail($sformatf("apb access to unmapped 0x%02h without pslverr", addr));
@@ -633,6 +651,73 @@ module bauxite_iq_tb;
       full_bank_wait(b, 1);
     end
     finish_run();
+  endtask
+
+  // Age order in every half. A bank is filled with uops that wait on one load, half 0's bound to the side's first
+  // port and half 1's to its second, so each half issues its uops oldest first, one a cycle, from cycle t+6 of the
+  // load return. The entries are written in index order, and then in reverse index order by freeing one entry of
+  // each half at a time from the top and writing it again.
+  task automatic test_age();
+    start_run();
+    for (int b = 0; b < BANKS; b++) begin
+      age_order(b, 0);
+      age_order(b, 1);
+    end
+    finish_run();
+  endtask
+
+  task automatic age_order(int bank, bit reverse);
+    rn_load wake = rename.new_load(bank / 2, 1, cycle);
+    rn_uop halves[2][$];
+    int first;
+    if (!reverse) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        rn_uop u = rename.make_uop(bank, 1 + i % 2, 1, 0);
+        u.src1_load = wake;
+        send_one(u);
+        halves[i % 2].push_back(u);
+      end
+    end else begin
+      rn_load hold[HALF_ENTRIES];
+      rn_uop filler[ENTRIES];
+      foreach (hold[k]) hold[k] = rename.new_load(bank / 2, 1, cycle);
+
+      // an empty bank takes lower and upper half in turn, so fillers 2k and 2k+1 go to entry k of each half
+      foreach (filler[i]) begin
+        filler[i] = rename.make_uop(bank, $urandom_range(3), $urandom_range(1, 4), 0);
+        filler[i].src1_load = hold[i / 2];
+        send_one(filler[i]);
+      end
+      for (int k = HALF_ENTRIES - 1; k >= 0; k--) begin
+        rename.release_load(hold[k]);
+        wait_issued(filler[2 * k], 40);
+        wait_issued(filler[2 * k + 1], 40);
+        if (!filler[2 * k].issued || !filler[2 * k + 1].issued) begin
+          fail($sformatf("bank %0d: uops in entry %0d of its halves not issued", bank, k));
+        end
+        for (int h = 0; h < 2; h++) begin
+          rn_uop u = rename.make_uop(bank, 1 + h, 1, 0);
+          u.src1_load = wake;
+          send_one(u);
+          halves[h].push_back(u);
+        end
+      end
+    end
+    wait_cycles(4);
+    rename.release_load(wake);
+    wait_cycles(30);
+    first = wake.presented_cycle + 6;
+    foreach (halves[h]) begin
+      foreach (halves[h][k]) begin
+        rn_uop u = halves[h][k];
+        if (!u.issued || u.issued_cycle != first + k) begin
+          fail($sformatf("bank %0d half %0d, %s order: uop %0d by age (rob 0x%03h) issued in cycle %0d, expected %0d",
+                         bank, h, reverse ? "reverse index" : "index", k, u.rob, u.issued ? u.issued_cycle : -1,
+                         first + k));
+        end
+      end
+    end
+    drain();
   endtask
 
   // exact latencies with no contention
@@ -1440,6 +1525,7 @@ module bauxite_iq_tb;
     if (model.account[0].credits != 0) fail("credits changed by lanes without a credit");
     apb_write(ADDR_STATUS, 3);
     expect_read(ADDR_STATUS, 0);
+    clear_sweep();
 
     // the same at a full bank with traffic on the other banks
     traffic_defaults();
@@ -1466,8 +1552,99 @@ module bauxite_iq_tb;
       apb_write(ADDR_STATUS, 2);
       expect_read(ADDR_STATUS, 0);
     end
+
+    // later lanes to one bank with few credits
+    drain();
+    for (int b = 0; b < BANKS; b++) lane_rules(b);
     finish_run(0);
   endtask
+
+  // A lane without a credit to the full bank 0 sets STATUS.CREDIT in a cycle swept across the end of a clear. The
+  // clear acts before apb_pready rises, so a bit set at the end of that cycle or later must read back. The sweep
+  // is followed by steps aimed at the cycle of apb_pready, since the handshake length moves with the clock phase.
+  // The read starts back to back with the write in every other step.
+  task automatic clear_sweep();
+    int landed = 0;
+    int aim = 0;
+    int shifts[3] = '{0, -1, 1};
+    for (int step = 0; step < 60 && (step < 21 || landed < 4); step++) begin
+      int n = step < 21 ? 24 + step : aim + shifts[step % 3];
+      rn_group g = error_group(1, 1, null);
+      bit [31:0] rdata;
+      bit error;
+      bit abandoned;
+      int after;
+      fork
+        apb_write(ADDR_STATUS, 32'h1);
+        begin
+          @(posedge pclk);
+          wait_cycles(n);
+          send(g);
+        end
+      join
+      after = g.cycle + 1 - apb_ready_cycle;
+      aim = n - after;
+      if (after == 0) landed++;
+      apb_access(0, ADDR_STATUS, 0, step % 2, rdata, error, abandoned);
+      if (after >= 0 && !rdata[0]) begin
+        fail($sformatf("STATUS.CREDIT set %0d cycles after the clear completed reads 0x%0h", after, rdata));
+      end
+      apb_write(ADDR_STATUS, 32'h1);
+      expect_read(ADDR_STATUS, 0);
+    end
+    $display("FIGURE status_clear_landed %0d", landed);
+    if (landed == 0) fail("bench: no error set in the cycle in which a clear completed");
+  endtask
+
+  // Four lanes to the bank with three and then two credits, then three lanes with one credit, lane 3 always the
+  // last to name it. The lanes to the bank wait on a held load, so the bank fills up.
+  task automatic lane_rules(int bank);
+    bit [3:0] masks[3] = '{4'b1111, 4'b1111, 4'b1101};
+    bit [31:0] expected[3] = '{3, 3, 1};
+    rn_load ld = rename.new_load(bank / 2, 1, cycle);
+    while (rename.credits[bank] > 3) begin
+      rn_uop u = rename.make_uop(bank, $urandom_range(3), $urandom_range(1, 4), 0);
+      u.src1_load = ld;
+      send_one(u);
+    end
+    wait_cycles(8);
+    foreach (masks[n]) begin
+      if (rename.credits[bank] != 3 - n) begin
+        fail($sformatf("bench: rename holds %0d credits for bank %0d", rename.credits[bank], bank));
+      end
+      send(lane_group(bank, masks[n], ld));
+      wait_cycles(12);
+      expect_read(ADDR_STATUS, expected[n]);
+      apb_write(ADDR_STATUS, 3);
+      expect_read(ADDR_STATUS, 0);
+      if (rename.credits[bank] != 2 - n) begin
+        fail($sformatf("bank %0d: rename holds %0d credits after lanes 0x%0h, expected %0d", bank, rename.credits[bank],
+                       masks[n], 2 - n));
+      end
+    end
+    expect_read(ADDR_OCCUPANCY, 32'(ENTRIES) << (8 * bank));
+    rename.release_load(ld);
+    drain();
+  endtask
+
+  // lanes in mask name the bank and wait on ld, the others go to its neighbour
+  function automatic rn_group lane_group(int bank, bit [3:0] mask, rn_load ld);
+    rn_group g = new();
+    int named = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rn_uop u;
+      if (mask[lane]) begin
+        u = rename.make_uop(bank, $urandom_range(3), $urandom_range(1, 4), 0);
+        u.src2_load = ld;
+        u.without_credit = named > 0;
+        named++;
+      end else begin
+        u = rename.make_uop(bank ^ 1, $urandom_range(3), $urandom_range(1, 4), 1);
+      end
+      g.items.push_back(u);
+    end
+    return g;
+  endfunction
 
   // lanes to bank 0 in one cycle; the first ones use credits, the rest are sent without one
   function automatic rn_group error_group(int lanes, int without, rn_load ld);
@@ -1574,6 +1751,22 @@ module bauxite_iq_tb;
     expect_read(ADDR_OCCUPANCY, {2'b0, 6'(counts[3]), 2'b0, 6'(counts[2]), 2'b0, 6'(counts[1]), 2'b0, 6'(counts[0])});
     apb_write(ADDR_OCCUPANCY, 32'h0);
     expect_read(ADDR_OCCUPANCY, {2'b0, 6'(counts[3]), 2'b0, 6'(counts[2]), 2'b0, 6'(counts[1]), 2'b0, 6'(counts[0])});
+
+    // back to back, each setup phase in the cycle after the previous access completes
+    for (int n = 0; n < 8; n++) begin
+      bit write = n % 4 == 3;
+      bit [7:0] addr = n % 2 ? ADDR_STATUS : ADDR_OCCUPANCY;
+      bit [31:0] expected = 0;
+      bit error;
+      bit abandoned;
+      if (addr == ADDR_OCCUPANCY) begin
+        expected = {2'b0, 6'(counts[3]), 2'b0, 6'(counts[2]), 2'b0, 6'(counts[1]), 2'b0, 6'(counts[0])};
+      end
+      apb_access(write, addr, 32'h3, 1, rdata, error, abandoned);
+      if (error || abandoned || (!write && rdata !== expected)) begin
+        fail($sformatf("back-to-back %s of 0x%02h: pslverr %b, 0x%08h", write ? "write" : "read", addr, error, rdata));
+      end
+    end
 
     // unmapped addresses
     for (int a = 16; a < 256; a += 4) begin
@@ -1755,6 +1948,7 @@ module bauxite_iq_tb;
         "sustained": test_sustained();
         "peak": test_peak();
         "latency": test_latency();
+        "age": test_age();
         "duplicate": test_duplicate();
         "starve": test_starve();
         "flush": test_flush();

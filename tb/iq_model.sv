@@ -151,7 +151,10 @@ package iq_model_pkg;
     bank_account account[BANKS];
     int pointer[2];
     bit [1:0] status;
+    bit [1:0] status_maybe;
     bit [1:0] status_history[RING * 8];
+    bit [1:0] maybe_history[RING * 8];
+    int error_cycle[2];
 
     // bank enables as written on apb, with the clk cycle of the last change
     bit enabled[BANKS];
@@ -194,7 +197,10 @@ package iq_model_pkg;
       issued_total = 0;
       peak = 0;
       last_issue_count = 0;
-      foreach (status_history[t]) status_history[t] = 0;
+      foreach (status_history[t]) begin
+        status_history[t] = 0;
+        maybe_history[t] = 0;
+      end
       foreach (account[b]) account[b] = new();
       discard_all();
       foreach (enabled[b]) begin
@@ -245,6 +251,15 @@ package iq_model_pkg;
       return status_history[t % (RING * 8)];
     endfunction
 
+    function bit [1:0] maybe_at(int t);
+      return maybe_history[t % (RING * 8)];
+    endfunction
+
+    function void status_record(int t);
+      status_history[t % (RING * 8)] = status;
+      maybe_history[t % (RING * 8)] = status_maybe;
+    endfunction
+
     // apb writes reach the model with the clk cycle in which they completed
     function void bank_enable_write(bit [3:0] value, int t);
       for (int b = 0; b < BANKS; b++) begin
@@ -257,8 +272,33 @@ package iq_model_pkg;
       end
     endfunction
 
-    function void status_clear(bit [1:0] mask);
-      status &= ~mask;
+    // STATUS write from cycle first, apb_pready rising in cycle ready. The clear acts before that edge, so a bit set
+    // at the end of cycle ready or later is kept, one set before the access is cleared, and one set in between may
+    // read either way until the next error or clear.
+    function void status_clear(bit [1:0] mask, int first, int ready);
+      bit [1:0] changed = 0;
+      for (int i = 0; i < 2; i++) begin
+        if (!mask[i] || !status[i] || error_cycle[i] + 1 >= ready) continue;
+        changed[i] = 1;
+        if (error_cycle[i] + 1 >= first) begin
+          status_maybe[i] = 1;
+        end else begin
+          status[i] = 0;
+          status_maybe[i] = 0;
+        end
+      end
+      for (int t = ready; t <= cycle; t++) begin
+        int slot = t % (RING * 8);
+        if (t < 0) continue;
+        status_history[slot] = (status_history[slot] & ~changed) | (status & changed);
+        maybe_history[slot] = (maybe_history[slot] & ~changed) | (status_maybe & changed);
+      end
+    endfunction
+
+    // a STATUS write abandoned by an apb reset may or may not have cleared its bits
+    function void status_unknown(bit [1:0] mask);
+      status_maybe |= mask & status;
+      status_record(cycle);
     endfunction
 
     // read of STATUS: the value of some cycle from the start of the access on
@@ -266,7 +306,7 @@ package iq_model_pkg;
       bit found = 0;
       if (value[31:2] != 0) fail($sformatf("STATUS reads 0x%08h, bits 31 to 2 set", value));
       for (int t = first - 3; t <= last; t++) begin
-        if (t >= 0 && status_at(t) == value[1:0]) found = 1;
+        if (t >= 0 && ((status_at(t) ^ value[1:0]) & ~maybe_at(t)) == 0) found = 1;
       end
       if (!found) begin
         fail($sformatf("STATUS reads 0x%0h, expected 0x%0h (cycles %0d to %0d)", value, status_at(last), first, last));
@@ -344,6 +384,8 @@ package iq_model_pkg;
       pointer[0] = 0;
       pointer[1] = 0;
       status = 0;
+      status_maybe = 0;
+      error_cycle = '{-1000, -1000};
       grants.delete();
       foreach (history[tag]) history[tag].delete();
       for (int k = 0; k < RING; k++) begin
@@ -378,7 +420,8 @@ package iq_model_pkg;
           discard_all();
         end
         status = 0;
-        status_history[t % (RING * 8)] = 0;
+        status_maybe = 0;
+        status_record(t);
         if (t >= reset_start + 2) begin
           if (out.iss_valid !== 0) fail($sformatf("iss_valid 0x%0h during core reset", out.iss_valid));
           if (out.wk_valid !== 0) fail($sformatf("wk_valid 0x%0h during core reset", out.wk_valid));
@@ -558,7 +601,7 @@ package iq_model_pkg;
         account[b].credits += out.crd_count[b*CREDIT_W +: CREDIT_W];
         if (account[b].credits > ENTRIES) fail($sformatf("rename holds %0d credits for bank %0d", account[b].credits, b));
       end
-      status_history[t % (RING * 8)] = status;
+      status_record(t);
     endfunction
 
     function bit owned(int port, int c);
@@ -657,12 +700,16 @@ package iq_model_pkg;
         if (k > account[b].credits) begin
           lane_results[lane] = LANE_NO_CREDIT;
           status[0] = 1;
+          status_maybe[0] = 0;
+          error_cycle[0] = t;
           continue;
         end
         spent[b]++;
         if (k > 1) begin
           lane_results[lane] = LANE_CONFLICT;
           status[1] = 1;
+          status_maybe[1] = 0;
+          error_cycle[1] = t;
           owe(b, t, t + 5, 1);
           continue;
         end
