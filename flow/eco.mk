@@ -54,18 +54,19 @@ BANK_ECO_EXTRA_TCL ?= $(ECO_ROOT)/flow/scripts/eco_bank_setup.tcl
 BANK_ECO_REROUTE_ALL ?= 1
 
 # The bank's ECO runs in two passes. The first repairs on the routed bank's parasitics, partly estimated where it
-# changes nets, and its full reroute moves the worst setup path by about a picosecond (-0.12 ps at SS on
-# occ_count[4] in release-1.2, +0.93 ps estimated). The second repairs what is left on extracted parasitics alone,
-# to a wider margin and with the closing passes, and its result is the bank's layout.
+# changes nets, and its full reroute moves the worst setup path by about a picosecond. In release-1.2 it left the
+# flush count's occ_count[4] at -0.12 ps at SS, where sizing had nothing left (+0.93 ps estimated before the
+# reroute). The second pass repeats the repair on extracted parasitics and may delay the clock of a register that
+# stays below the margin (ECO_CLOCK_SKEW, see eco_bank_setup.tcl); its result is the bank's layout.
 BANK_ECO_FIRST = eco1
 BANK_ECO_SECOND_CORES ?= 14
-BANK_ECO_SECOND_MARGIN ?= 10
+BANK_ECO_SKEW_CELL ?= BUFx2_ASAP7_75t_R
 BANK_ECO_FIRST_FLOW = $(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(BANK_ECO_FIRST) \
   $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) \
   ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
 BANK_ECO_FLOW = $(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)" NUM_CORES=$(BANK_ECO_SECOND_CORES) \
-  FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(BANK_ECO_SECOND_MARGIN) ECO_SETUP_CLOSING=1 \
-  ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
+  FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SKEW=1 \
+  ECO_CLOCK_SKEW_CELL=$(BANK_ECO_SKEW_CELL) ECO_EXTRA_TCL=$(BANK_ECO_EXTRA_TCL) ECO_REROUTE_ALL=$(BANK_ECO_REROUTE_ALL)
 BANK_ECO_FIRST_RESULTS = $(BANK_WORK)/results/asap7/iq_bank/$(BANK_ECO_FIRST)
 BANK_ECO_FIRST_REPORTS = $(BANK_WORK)/reports/asap7/iq_bank/$(BANK_ECO_FIRST)
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/iq_bank/$(ECO_VARIANT)

@@ -128,15 +128,74 @@ puts "eco_bank_setup: $swapped of [llength $ends] registers below $setup_margin 
 report_slack registers
 
 # what is left, on the routed parasitics
-# Pin swaps stay off, since swapped nets lose their extracted parasitics to global-route estimates, which cost the
-# bank's worst end 5 to 8 ps in trials. The closing passes moved some fifty cells to SLVT for 0.2 ps, so only the
-# second ECO pass (ECO_SETUP_CLOSING) takes them.
-set setup_options {-skip_pin_swap -skip_gate_cloning}
-if {![env_var_exists_and_non_empty ECO_SETUP_CLOSING] || !$::env(ECO_SETUP_CLOSING)} {
-  lappend setup_options -skip_last_gasp -skip_crit_vt_swap
+# Pin swaps and the closing threshold-voltage pass stay off. Swapped nets lose their extracted parasitics to
+# global-route estimates, which cost the bank's worst end 5 to 8 ps in trials, and the closing pass moved some fifty
+# cells to SLVT for 0.2 ps.
+# The second pass (ECO_CLOCK_SKEW) skips this repair: on a bank routed and extracted in full it found no move for
+# the worst end, and the buffer it removed was timed on estimates and cost the wakeup ends 5 ps in a trial.
+set clock_skew [expr {[env_var_exists_and_non_empty ECO_CLOCK_SKEW] && $::env(ECO_CLOCK_SKEW)}]
+if {!$clock_skew} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+    -skip_crit_vt_swap -verbose
+  report_slack setup
 }
-repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
-report_slack setup
+
+# useful skew where sizing is spent
+# With ECO_CLOCK_SKEW, a register whose end the repair leaves below zero gets its clock pin behind a buffer of its
+# own, so that its clock arrives later. Its paths out lose what its end gains, so the buffer stays only where those
+# keep the setup guard and the end's hold keeps the hold margin. Ends above zero are left alone, because the new
+# clock net is timed on estimates until it is routed, which cost the other registers on the same clock net up to 8 ps
+# in trials.
+set skewed 0
+if {$clock_skew} {
+  set skew_cell $::env(ECO_CLOCK_SKEW_CELL)
+  set dbu [$block getDbUnitsPerMicron]
+  # the ends are copied out first, because the first buffer's timing update frees the path ends
+  set skew_ends {}
+  foreach path_end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path_end is_check]} {
+      lappend skew_ends [get_full_name [$path_end pin]]
+    }
+  }
+  foreach end_name $skew_ends {
+    set end_pin [get_pins $end_name]
+    set inst [[sta::sta_to_db_pin $end_pin] getInst]
+    set clock_iterm [$inst findITerm CLK]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$clock_iterm eq "NULL" || ![llength $outputs]} {
+      continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set setup_before [get_property $end_pin slack_max]
+    set clock_net [$clock_iterm getNet]
+    lassign [$clock_iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+    set setup [get_property $end_pin slack_max]
+    set hold [get_property $end_pin slack_min]
+    set out_setup [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {$setup <= $setup_before || $out_setup < $setup_guard || $hold < $hold_margin} {
+      set buffer_net [$clock_iterm getNet]
+      odb::dbInst_destroy [driver_of $buffer_net]
+      odb::dbNet_destroy $buffer_net
+      $clock_iterm connect $clock_net
+      puts [format "eco_bank_setup: %s keeps its clock, a buffer gives setup %.2f ps, %.2f ps out, hold %.2f ps" \
+        $end_name $setup $out_setup $hold]
+      continue
+    }
+    puts [format "eco_bank_setup: %s clock behind eco_skew_%d, setup %.2f to %.2f ps, paths out %.2f ps, hold %.2f ps" \
+      $end_name $skewed $setup_before $setup $out_setup $hold]
+    incr skewed
+  }
+  report_slack skew
+}
 
 # The setup repair sizes and buffers without regard to hold, so hold is repaired again to the stage's margin, which
 # may cost no setup.
@@ -165,4 +224,4 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco_bank_setup: $moved pins moved, $added cells added, $resized resized, SLVT cells $slvt_before to $slvt_after"
+puts "eco_bank_setup: $moved pins moved, $skewed clock pins delayed, $added cells added, $resized resized, SLVT cells $slvt_before to $slvt_after"
