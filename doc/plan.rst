@@ -291,6 +291,13 @@ of the bank's cell area), the ``rd_`` outputs would gain 16 to 32 ps of setup, t
 through a macro, and the flat skew is met with about 50 ps to spare, so release 1.1 keeps the tree builder's
 placement of the macro clock pins; the move is an area saving for a later bank revision.
 
+The tree builder leaves the flush count's registers on an early branch, about 40 ps before the bank's mean clock
+arrival, at the end of the longest input path (``fl_`` through the ROB compares and the occupancy count). Where the
+bank's ECO finds no sizing move left for such an end, its second pass puts a BUFx2 of its own in front of that
+register's clock pin, kept only where the register's paths out keep 10 ps of setup and its input keeps its hold
+margin. In release-1.2 this is one register, ``occ_count[4]``, whose end it moves from -0.09 ps to +24.2 ps
+(estimated before the final route) while its paths out keep 80.3 ps.
+
 The bank is hardened once and banks 2 and 3 are its mirror images (MY). Mirroring about the vertical axis keeps the
 clock pin at mid-height of the spine-facing edge and leaves every row and wire of the tree unchanged, so one
 published latency serves both orientations. The bank's clock nets are routed on M3 and M4, two layers below the
