@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sustained",
-      "+test=peak+age",
+      "+test=peak+age+halves",
       "+test=latency",
       "+test=duplicate",
       "+test=starve",

@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sustained",
-      "+test=peak+age",
+      "+test=peak+age+halves",
       "+test=latency",
       "+test=duplicate",
       "+test=starve",

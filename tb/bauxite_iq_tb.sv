@@ -666,6 +666,68 @@ module bauxite_iq_tb;
     finish_run();
   endtask
 
+  // Half of each write, seen in issue order. From an empty bank, pairs of uops fill entries 0 to pairs-1 of both
+  // halves, and a last pair goes to entry pairs of the lower and then the upper half. The uops of one half, the
+  // stream, wait on one load, the last of them bound to another port. The other half holds uops that wait on a
+  // second held load and its last uop, which waits on the first load and is bound to a third port. When the first
+  // load returns, the stream issues oldest first, one a cycle, and the lone uop of the other half issues at once.
+  task automatic test_halves();
+    int sizes[3] = '{0, 6, 15};
+    start_run();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        foreach (sizes[i]) half_order(b, sizes[i], stream);
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic half_order(int bank, int pairs, int stream);
+    rn_load wake = rename.new_load(bank / 2, 1, cycle);
+    rn_load hold = rename.new_load(bank / 2, 1, cycle);
+    rn_uop stream_uops[$];
+    rn_uop lone;
+    int first;
+    for (int i = 0; i < 2 * pairs + 2; i++) begin
+      bit last = i >= 2 * pairs;
+      rn_uop u;
+      if (i % 2 == stream) begin
+        u = rename.make_uop(bank, last ? 2 : 1, 1, $urandom_range(1));
+        u.src1_load = wake;
+        stream_uops.push_back(u);
+      end else if (last) begin
+        u = rename.make_uop(bank, 3, 1, $urandom_range(1));
+        u.src1_load = wake;
+        lone = u;
+      end else begin
+        u = rename.make_uop(bank, $urandom_range(3), $urandom_range(1, 4), $urandom_range(1));
+        u.src1_load = hold;
+      end
+      send_one(u);
+    end
+    wait_cycles(4);
+    foreach (stream_uops[k]) begin
+      if (model.half_of(stream_uops[k].rob) != stream) fail("bench: model places a uop outside its half");
+    end
+    if (model.half_of(lone.rob) != 1 - stream) fail("bench: model places the lone uop outside its half");
+    rename.release_load(wake);
+    wait_cycles(pairs + 12);
+    first = wake.presented_cycle + 6;
+    foreach (stream_uops[k]) begin
+      rn_uop u = stream_uops[k];
+      if (!u.issued || u.issued_cycle != first + k) begin
+        fail($sformatf("bank %0d, %0d pairs: uop %0d of half %0d (rob 0x%03h) issued in cycle %0d, expected %0d", bank,
+                       pairs, k, stream, u.rob, u.issued ? u.issued_cycle : -1, first + k));
+      end
+    end
+    if (!lone.issued || lone.issued_cycle != first) begin
+      fail($sformatf("bank %0d, %0d pairs: lone uop of half %0d (rob 0x%03h) issued in cycle %0d, expected %0d", bank,
+                     pairs, 1 - stream, lone.rob, lone.issued ? lone.issued_cycle : -1, first));
+    end
+    rename.release_load(hold);
+    drain();
+  endtask
+
   task automatic age_order(int bank, bit reverse);
     rn_load wake = rename.new_load(bank / 2, 1, cycle);
     rn_uop halves[2][$];
@@ -1334,6 +1396,57 @@ module bauxite_iq_tb;
       drain();
     end
 
+    // Every entry of every bank on both sides of a flush point whose bit 4 decides the order. A fill puts 128 uops
+    // in consecutive indices behind one held load, lane b to bank b, so 16 consecutive indices hold four uops of
+    // each bank. Flushes at T, T-16 and so on down to T-112, with bit 4 of T set, keep and then remove every other
+    // window of 16 indices, and the second fill moves the windows by 16.
+    for (int fill = 0; fill < 2; fill++) begin
+      rn_load ld;
+      rn_uop filled[$];
+      int top;
+      while (rename.peek_rob() % 32 != (fill == 0 ? 31 : 15)) begin
+        rn_load pad = rename.new_load(rename.peek_rob() % 2, 0, cycle);
+        if (pad == null) begin
+          wait_cycles(1);
+          continue;
+        end
+        rename.release_load(pad);
+        if (rename.peek_rob() % 16 == 0) wait_cycles(8);
+      end
+      ld = rename.new_load(0, 1, cycle);
+      for (int i = 0; i < ENTRIES; i++) begin
+        rn_group g = new();
+        for (int b = 0; b < BANKS; b++) begin
+          rn_uop u = rename.make_uop(b, $urandom_range(3), $urandom_range(1, 4), 1);
+          u.src1_load = ld;
+          g.items.push_back(u);
+          filled.push_back(u);
+        end
+        send(g);
+      end
+      foreach (filled[i]) begin
+        if (filled[i].rob != ROB_W'(ld.rob + 1 + i)) fail("bench: fill not in consecutive indices");
+      end
+      wait_cycles(4);
+      top = ld.rob + (fill == 0 ? 128 : 112);
+      for (int n = 0; n < 8; n++) begin
+        rn_group g = new();
+        g.flush_valid = 1;
+        g.flush_rob = ROB_W'(top - 16 * n);
+        send(g);
+        wait_cycles(8);
+      end
+      rename.release_load(ld);
+      drain();
+      foreach (filled[i]) begin
+        bit kept = fill == 0 && i < 16;
+        if (filled[i].issued != kept) begin
+          fail($sformatf("rob 0x%03h in bank %0d %s after the flushes of fill %0d", filled[i].rob, filled[i].bank,
+                         kept ? "not issued" : "issued", fill));
+        end
+      end
+    end
+
     // repeated flushes at full rate
     traffic_defaults();
     rename.flush_permille = 30;
@@ -1949,6 +2062,7 @@ module bauxite_iq_tb;
         "peak": test_peak();
         "latency": test_latency();
         "age": test_age();
+        "halves": test_halves();
         "duplicate": test_duplicate();
         "starve": test_starve();
         "flush": test_flush();

@@ -96,6 +96,7 @@ package iq_model_pkg;
     int issued;
     int removed;
     int bus_cycle;
+    int half;
   endclass
 
   // credits of one bank as rename holds them, and what the block still owes
@@ -177,6 +178,14 @@ package iq_model_pkg;
 
     // bus cycles owned by granted uops that issued, per port
     int owner_cycle[PORTS][RING];
+
+    // entries of each bank as the dispatch rule fills them; a flush that removes a uop of a bank leaves its
+    // entries unknown until it is empty, since a removed entry can be freed in one of several cycles
+    int occupant[BANKS][ENTRIES];
+    bit placed[BANKS];
+    int lost_cycle[BANKS];
+    int held[BANKS];
+    int to_place[$];
 
     // flushes, with the removed uops that have a destination per port
     int flush_cycle[RING];
@@ -381,6 +390,13 @@ package iq_model_pkg;
         account[b].credits = 0;
         account[b].reset_return = 0;
       end
+      foreach (occupant[b, e]) occupant[b][e] = -1;
+      foreach (placed[b]) begin
+        placed[b] = 1;
+        lost_cycle[b] = -1000;
+        held[b] = 0;
+      end
+      to_place.delete();
       pointer[0] = 0;
       pointer[1] = 0;
       status = 0;
@@ -407,6 +423,7 @@ package iq_model_pkg;
     function void step(int t, core_in_t in, core_out_t out);
       int issued_count[BANKS];
       int count;
+      iq_uop issued_now[$];
       cycle = t;
       last_issue_count = 0;
       foreach (lane_results[i]) lane_results[i] = LANE_IGNORED;
@@ -511,6 +528,8 @@ package iq_model_pkg;
         u.state = UOP_ISSUED;
         u.issued = t;
         issued_count[u.bank]++;
+        held[u.bank]--;
+        issued_now.push_back(u);
         issued_total++;
         if (u.port != port) fail($sformatf("%s issues on port %0d", uop_text(u), port));
         if (out.iss_dst_valid[port] !== u.dst_valid) fail($sformatf("%s iss_dst_valid wrong", uop_text(u)));
@@ -536,6 +555,18 @@ package iq_model_pkg;
       end
       last_issue_count = count;
       if (count > peak) peak = count;
+
+      // entries of the lanes of cycle t-2, and one issue per half
+      place_lanes(t);
+      foreach (issued_now[i]) begin
+        for (int j = i + 1; j < issued_now.size(); j++) begin
+          iq_uop a = issued_now[i];
+          iq_uop b = issued_now[j];
+          if (a.bank != b.bank || a.half < 0 || a.half != b.half) continue;
+          fail($sformatf("%s and rob 0x%03h issue in one cycle from half %0d of bank %0d", uop_text(a), b.rob, a.half,
+                         a.bank));
+        end
+      end
 
       // Tag bus cycles of the grants of cycle t-4. Every bus cycle that such a grant can own, up to t-1, is on wk_
       // by now, and the grants of a port are taken in grant order.
@@ -604,6 +635,44 @@ package iq_model_pkg;
       status_record(t);
     endfunction
 
+    // an entry is valid from the cycle after its write up to the cycle in which its issued uop is read (S+2)
+    function bit entry_valid(int bank, int entry, int c);
+      int id = occupant[bank][entry];
+      if (id < 0) return 0;
+      return !(uops[id].state == UOP_ISSUED && uops[id].issued - 2 < c);
+    endfunction
+
+    // A lane of cycle D is written at the end of D+1 into the half with more free entries, the lower one on a tie,
+    // at that half's lowest free entry. The issues that free entries by then are seen up to cycle D+2.
+    function void place_lanes(int t);
+      foreach (placed[b]) begin
+        if (!placed[b] && held[b] == 0 && t >= lost_cycle[b] + 2) begin
+          placed[b] = 1;
+          for (int e = 0; e < ENTRIES; e++) occupant[b][e] = -1;
+        end
+      end
+      while (to_place.size() > 0 && uops[to_place[0]].dispatched + 2 <= t) begin
+        iq_uop u = uops[to_place.pop_front()];
+        int free_count[2] = '{0, 0};
+        int lowest[2] = '{-1, -1};
+        int h;
+        if (u.state != UOP_PENDING && u.state != UOP_ISSUED) continue;
+        if (!placed[u.bank]) continue;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+          if (entry_valid(u.bank, e, u.dispatched + 1)) continue;
+          free_count[e / HALF_ENTRIES]++;
+          lowest[e / HALF_ENTRIES] = e;
+        end
+        h = free_count[1] > free_count[0] ? 1 : 0;
+        if (lowest[h] < 0) begin
+          fail($sformatf("%s written into a full bank", uop_text(u)));
+          continue;
+        end
+        occupant[u.bank][lowest[h]] = u.id;
+        u.half = h;
+      end
+    endfunction
+
     function bit owned(int port, int c);
       return owner_cycle[port][c % RING] == c;
     endfunction
@@ -654,6 +723,14 @@ package iq_model_pkg;
       fail($sformatf("%s issued in cycle %0d, its tag 0x%02h not on tag bus %0d in cycle %0d (wk_ cycle %0d)",
                      uop_text(u), u.issued, u.dst, bus, expected, expected + 1));
       owner_cycle[g.port][expected % RING] = expected;
+    endfunction
+
+    // half that a uop was written into, -1 when unknown
+    function int half_of(bit [ROB_W-1:0] rob);
+      for (int i = uops.size() - 1; i >= 0; i--) begin
+        if (uops[i].rob == rob) return uops[i].half;
+      end
+      return -1;
     endfunction
 
     // bus cycle of an issued uop's tag, -1 when it has none or it is not yet placed
@@ -732,6 +809,7 @@ package iq_model_pkg;
         u.dispatched = t;
         u.state = UOP_PENDING;
         u.bus_cycle = -1;
+        u.half = -1;
         if (u.cls == 0) begin
           u.port = 3 * u.side + pointer[u.side];
           pointer[u.side] = (pointer[u.side] + 1) % 3;
@@ -741,6 +819,8 @@ package iq_model_pkg;
         if (pending.exists(int'(u.rob))) fail($sformatf("bench: rob 0x%03h dispatched twice in flight", u.rob));
         pending[int'(u.rob)] = u.id;
         uops.push_back(u);
+        to_place.push_back(u.id);
+        held[b]++;
       end
       foreach (spent[b]) account[b].credits -= spent[b];
     endfunction
@@ -760,6 +840,9 @@ package iq_model_pkg;
         u.state = UOP_REMOVED;
         u.removed = t;
         removed[u.bank]++;
+        held[u.bank]--;
+        placed[u.bank] = 0;
+        lost_cycle[u.bank] = t;
         if (u.dst_valid) flush_removed[t % RING][u.port]++;
       end
       foreach (removed[b]) owe(b, t, t + 5, removed[b]);
