@@ -202,7 +202,7 @@ from faults found in release 1.1. Rows marked open are not yet fixed.
      - The bus never refuses a nomination. A tag whose bus cycle an earlier grant owns waits in the delay line for
        the first free cycle, at the latest three cycles after its grant, so only its consumers are late. Refusals,
        retry holds and their shadows are gone, which also closes rows 2 and 14.
-     - ``+test=sustained``
+     - ``+test=sustained``: 4.0000 a cycle over 16,000 cycles (3.7564 before the fix)
    * - 23
      - A second ``OCCUPANCY`` read starts while the core reset, asserted a few hundred ps before, has not yet reached
        ``pclk``. The reset clears the acknowledge, which reaches ``pclk`` before the reset state does, and the
@@ -211,14 +211,15 @@ from faults found in release 1.1. Rows marked open are not yet fixed.
      - A four-phase handshake. The request is raised only after the previous acknowledge has fallen, and an access
        completes normally only on a raised acknowledge, which the core gives only after taking the snapshot. A core
        reset can only lower the acknowledge.
-     - ``scripts/apb_race.sh`` (``tb/iq_apb_tb.sv``), with the reset state delayed against the acknowledge
+     - ``scripts/apb_race.sh`` (``tb/iq_apb_tb.sv``), with the reset state delayed against the acknowledge by up to
+       1.1 ns: 124 of 3,360 cases failed before the fix, none after
    * - 24
      - The constraints derated the payload macro's delays by 10% but left its setup and hold checks at the view's
        50 ps, so the write pins' hold was timed 5 ps short of the derate that the specification states.
      - medium
      - The macro's checks are derated by 10% at both levels, as are those of a bank view written at the typical
        corner alone.
-     - ``scripts/derate_check.tcl``, and the bank's sign-off
+     - ``scripts/derate_check.tcl``; release-1.2: the bank signs off with the derated checks (hold +8.1 ps at FF)
 
 Bench runs are named by their ``+test`` argument and layout runs by their record under runs/, and a test named
 here that fails stays in the bench as a listed miss.

@@ -7,9 +7,9 @@ to the south, with banks 0 and 1 to the west of the spine and banks 2 and 3 mirr
 the ports and registers is specified in the Bauxite-IQ interface, and the design behind it in the Bauxite-IQ
 specification.
 
-The figures below come from release 1.1, run release-1.1, in which both levels were built from a clean checkout and
+The figures below come from release 1.2, run release-1.2, in which both levels were built from a clean checkout and
 signed off, and the project's own checks were run on the final layouts. A table that names another run gives
-figures that release-1.1 did not measure again, from scripts that have not changed since.
+figures that release-1.2 did not measure again.
 
 Outline
 -------
@@ -100,8 +100,8 @@ lies outside the 3%.
 =============  ==========  ==========================================  ============
 Level          Share       Measured, worst rail                        Run
 =============  ==========  ==========================================  ============
-Bank           1%          0.93%                                       release-1.1
-Top            2%          1.68%                                       release-1.1
+Bank           1%          0.93%                                       release-1.2
+Top            2%          1.67%                                       release-1.2
 =============  ==========  ==========================================  ============
 
 Sign-off feeds each rail along the whole length of its 18 M9 straps, which is what the top share assumes of the chip
@@ -109,8 +109,8 @@ grid. The assumption is optimistic. Fed at points every 21.6 um along the straps
 pass's layout read 2.03% (VDD) and 1.96% (VSS), and fed every 43.2 um it read 2.30% and 2.55% (trial recorded with
 top-route-2). The top share therefore holds only when the chip grid reaches the M9 straps along their length, or
 at points closer than 21.6 um. Each payload macro is assumed to draw 1.2 mW, an estimate. Power on the sustained
-workload at the typical corner is 29.2 mW a bank and 132.6 mW for the strip (release-1.1), of which about
-115.5 mW is drawn by the payload macros.
+workload at the typical corner is 29.1 mW a bank and 131.1 mW for the strip (release-1.2), of which about
+116.3 mW is drawn by the payload macros.
 
 Clocks
 ------
@@ -128,17 +128,17 @@ spine's registers against the bank pins plus the bank's published latency. No sp
 ===========================================================  ========  ========  ========  =======  ============
 Quantity (ps)                                                SS        TT        FF        Limit    Run
 ===========================================================  ========  ========  ========  =======  ============
-Insertion from ``clk``, largest late arrival                 465.1               298.1     595      release-1.1
-Skew over every flop and macro clock pin, flat               55.2                46.0      100      release-1.1
-Bank pins, late arrival from ``clk``, four banks             204.1 to            130.1 to           release-1.1
-                                                             206.2               132.3
-Bank latency, ``clk`` pin to flops and macro pins, mean      211.8     158.9     129.2              release-1.1
-Bank latency, minimum and maximum                            205.4,    152.7,    121.6,             release-1.1
-                                                             249.9     191.9     159.7
-Published bank latency against the flat figure, worst        0.7                 1.9       15       release-1.1
+Insertion from ``clk``, largest late arrival                 455.9               287.5     595      release-1.2
+Skew over every flop and macro clock pin, flat               51.9                41.1      100      release-1.2
+Bank pins, late arrival from ``clk``, four banks             198.5 to            125.8 to           release-1.2
+                                                             201.7               129.1
+Bank latency, ``clk`` pin to flops and macro pins, mean      212.3     159.2     129.6              release-1.2
+Bank latency, minimum and maximum                            205.2,    152.1,    121.0,             release-1.2
+                                                             250.6     192.4     160.2
+Published bank latency against the flat figure, worst        0.6                 1.8       15       release-1.2
 ===========================================================  ========  ========  ========  =======  ============
 
-The bank latency is the published one, written from the routed bank of release-1.1 with the bank's own derates, as
+The bank latency is the published one, written from the routed bank of release-1.2 with the bank's own derates, as
 late arrivals. Release 1.0's flat skew was 100.8 ps at SS, from the lane 2 dispatch register, then clocked one trunk
 net early, and from ``u_bank1``'s clock pin, which that release's tree reached 20 to 30 ps after the other banks'
 pins (runs top-route-3 and top-route-4).
@@ -247,25 +247,25 @@ Every input row splits the period into the spine's limit at the bank pin, a rese
 derate beyond the common point, the view's latency error and the input slew, and the bank's share; the port delay
 is the limit plus the reserve. Every bank input is held to 150 ps of slew, which the views carry as
 ``max_transition``, and the outputs are timed with 25 fF. The table sets the spine's side against the strip timed
-flat at SS in ``func``, on the routed netlists and parasitics of both levels (release-1.1,
+flat at SS in ``func``, on the routed netlists and parasitics of both levels (release-1.2,
 ``scripts/boundary_budgets.tcl``, which fails when a group misses).
 
 =============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
 Group                          Dir   Pins  Delay  Limit  Arrival  Spine   Required  Bank    Slack   Slew
 =============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
-``tag_near_`` tags             in    32    776    731    708.5    22.5    757.8     -18.2   75.4    94.9
-``tag_near_`` valid bits       in    4     796    751    732.0    19.0    794.7     -1.3    86.6    90.0
-``wr_src``, ``wr_valid``       in    19    776    736    703.1    32.9    773.3     -2.7    129.0   103.4
-``wr_`` of the rest            in    22    826    771    740.9    30.1    847.3     21.3    136.2   89.8
-``wr_payload``                 in    92    600    550    540.1    9.9     699.3     99.3    182.7   117.8
-``gnt_valid``                  in    2     826    771    640.9    130.1   827.1     1.1     192.2   66.8
-``tag_far_``                   in    36    560    515    474.7    40.3    646.7     86.7    196.9   94.3
-``fl_``                        in    10    330    290    260.0    30.0    318.8     -11.2   64.0    75.2
-``en``                         in    1     500    445    197.5    247.5   837.2     337.2   647.3   71.4
-``rst_n``                      in    1     500    445    296.2    148.8   846.5     346.5   556.1   83.7
-``nom_``                       out   46    676    540    446.2    35.2    575.2     53.8    154.3   n/a
-``rd_``                        out   216   726    490    338.0    336.3   826.3     112.0   509.8   n/a
-``fr_count``, ``occ_count``    out   12    876    340    178.8    343.9   683.9     121.2   534.8   n/a
+``tag_near_`` tags             in    32    776    731    704.5    26.5    769.3     -6.7    91.5    98.1
+``tag_near_`` valid bits       in    4     796    751    689.7    61.3    803.0     7.0     155.8   84.6
+``wr_src``, ``wr_valid``       in    19    776    736    701.8    34.2    769.8     -6.2    127.4   99.9
+``wr_`` of the rest            in    22    826    771    745.5    25.5    844.7     18.7    134.8   100.4
+``wr_payload``                 in    92    600    550    545.0    5.0     687.4     87.4    181.1   125.7
+``gnt_valid``                  in    2     826    771    488.6    282.4   855.2     29.2    393.2   102.9
+``tag_far_``                   in    36    560    515    467.3    47.7    634.2     74.2    206.2   97.6
+``fl_``                        in    10    330    290    259.4    30.6    326.5     -3.5    77.7    77.3
+``en``                         in    1     500    445    194.9    250.1   842.3     342.3   655.0   66.5
+``rst_n``                      in    1     500    445    279.1    165.9   844.7     344.7   575.6   84.9
+``nom_``                       out   46    676    540    440.0    110.4   650.4     60.0    229.0   n/a
+``rd_``                        out   216   726    490    336.2    344.3   834.3     113.8   522.3   n/a
+``fr_count``, ``occ_count``    out   12    876    340    185.3    245.9   585.9     114.7   435.0   n/a
 =============================  ====  ====  =====  =====  =======  ======  ========  ======  ======  =====
 
 Times are in ps after the bank's mean register clock, over the four banks, read at the first cell inside the bank
@@ -275,10 +275,10 @@ limit less the arrival, Required the latest arrival that the bank accepts flat, 
 delay. For an output, Limit is the earliest required time allowed to the spine (the bank's share plus the
 reserve), Spine is the required time less the limit, and Bank the share less the arrival. Slack is the worst flat
 setup slack at the group's pins, and Slew the worst slew at the first cells behind an input group (bound 150 ps).
-The inputs that meet in the ready bits' compares need their data up to 18.2 ps before the port delay, which the
-reserve pays for. Hold at FF is in the flat table of run release-1.1. The spine's arrivals moved by up to 16 ps
-between the two clean builds of release 1.1 (``wr_payload`` 524.3 ps in release-1.1-rc1, 540.1 ps here; the near
-tags 716.1 ps there, 708.5 ps here), so a rebuild of the strip can use that much of a spine column.
+The inputs that meet in the ready bits' compares need their data up to 6.7 ps before the port delay, which the
+reserve pays for. Hold at FF is in the flat table of run release-1.2. The spine's arrivals move from build to build
+(``wr_payload`` 524.3 ps in release-1.1-rc1, 540.1 ps in release-1.1, 545.0 ps here; the near tags 716.1, 708.5
+and 704.5 ps), so a rebuild of the strip can use up to about 20 ps of a spine column.
 
 Views
 -----
@@ -313,8 +313,8 @@ The views leave out the following.
 * The bank's Liberty view is a timing model of its boundary paths, written from the routed bank and its parasitics,
   one corner to a session, with the bank's clock latency as clock-tree arcs. Every arc is measured under the bank's
   own derates, early and late, over a range of input slews and output loads. Timed against the flat strip on the
-  layouts of release-1.1 (``scripts/view_compare.sh``), one of the 128 rows of bank, pin group, corner and check
-  differs by 9.9 ps (a ``u_bank3`` payload read at FF, with 650 ps of slack) and the rest by at most 7.1 ps. The
+  layouts of release-1.2 (``scripts/view_compare.sh``), one of the 128 rows of bank, pin group, corner and check
+  differs by 9.3 ps (a ``u_bank3`` payload read at FF, with 659 ps of slack) and the rest by at most 6.7 ps. The
   flat figure is the one of record.
 * The bank's LEF blocks M1 to M5 over the bank, with signal pins on M4 and supply pins on M5.
 * The strip has no LEF or Liberty view of its own yet. It is timed flat from the netlists and SPEF of both levels.
@@ -325,7 +325,7 @@ The views leave out the following.
 Status
 ------
 
-Both levels of run release-1.1 are signed off, and the project's own checks pass on its layouts. The weaknesses
+Both levels of run release-1.2 are signed off, and the project's own checks pass on its layouts. The weaknesses
 that bear on integration are listed here; nothing is open in the project's pending list.
 
 .. list-table::
@@ -335,16 +335,17 @@ that bear on integration are listed here; nothing is open in the project's pendi
    * - Item
      - Figure
      - Run
-   * - The spine's tightest bank input group, ``wr_payload``, inside its spine limit at SS (25.7 ps in the first
-       build of the release)
-     - 9.9 ps
-     - release-1.1
-   * - Bank setup at SS after its ECO stage, with thirty ends within 15 ps (wakeup ready bits, ``occ_count``)
-     - +0.6 ps
-     - release-1.1
+   * - The spine's tightest bank input group, ``wr_payload``, inside its spine limit at SS (25.7 and 9.9 ps in the
+       two builds of release 1.1)
+     - 5.0 ps
+     - release-1.2
+   * - Bank setup at SS after its ECO stage, the wakeup ready bits next; ``occ_count[4]``'s register is clocked
+       behind a buffer of its own
+     - +2.8 ps
+     - release-1.2
    * - Hold at FF, the strip's worst timed flat
-     - +8.4 ps
-     - release-1.1
+     - +4.6 ps
+     - release-1.2
    * - Static IR drop of the top level when the M9 straps are fed at points every 21.6 um instead of along their length
      - 2.03% (VDD), 1.96% (VSS), on the first pass's layout
      - top-route-2 record

@@ -270,7 +270,7 @@ broadcast on its side's load-return bus in cycle t+1, and the consumer appears o
 cycle t+6 on the same side and t+7 on the far side. ``wk_`` shows the tag buses of cycle t in cycle t+1.
 
 Throughput. Peak issue is six uops a cycle. With rename offering four independent uops a cycle, one per bank,
-the block sustains four a cycle.
+the block sustains four a cycle, whatever their latencies, since the tag buses refuse no nomination.
 
 Dispatch window. When rename presents a lane in cycle D, its ready bits must account for every tag shown on
 ``wk_`` up to cycle D-1, which covers the buses of cycles up to D-2. The block itself catches every broadcast of

@@ -261,11 +261,11 @@ balances the spine's registers against the bank pins plus the bank's published l
 tree builder had clustered the bank pins with nearby sinks, an inner bank's pin came 27 ps after the others and the
 flat skew read 100.8 ps. With the structure the four pins arrived within 1.0 ps of each other at SS and 1.1 ps at
 FF, each branch from the root's input taking 99.1 to 100.2 ps at SS and 63.4 to 64.5 ps at FF (top-route-4, run 2).
-On release-1.1 the pins arrive at 204.1 to 206.2 ps at SS and 130.1 to 132.3 ps at FF, and the flat skew over every
-flop and macro clock pin is 55.2 ps at SS and 46.0 ps at FF. A rule that doubles the width on M6 and M7 breaks the
+On release-1.2 the pins arrive at 198.5 to 201.7 ps at SS and 125.8 to 129.1 ps at FF, and the flat skew over every
+flop and macro clock pin is 51.9 ps at SS and 41.1 ps at FF. A rule that doubles the width on M6 and M7 breaks the
 width rules M6.W.3 and M7.W.3 where the nets jog in the non-preferred direction (release-1.1-rc1, 9 markers); the
-rule therefore keeps the default width on every layer with the double spacing (top-route-6), and release-1.1 is
-drc clean with it.
+rule therefore keeps the default width on every layer with the double spacing (top-route-6), and release-1.1 and
+release-1.2 are drc clean with it.
 Each bank has one tree, from its ``clk`` pin through the bank's root clock gate to its flops and its macro clock
 pins. The macros' ``rclk`` and ``wclk`` are sinks of the register tree and are balanced with the flops beside them,
 with no separate macro tree. The bank publishes in its Liberty view the latency from ``clk`` to its flops and macro

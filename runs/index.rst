@@ -35,4 +35,7 @@ top-route-6      bauxite_iq  route, drc       +39 flat   0          +8    0     
 release-1.1      iq_bank     GDS, ECO, sign.  +1         0          +8    0           0    2292 (sign-off)
 release-1.1      bauxite_iq  GDS, sign-off    +22        0          +8    0           0    spine 3113
 release-1.1      both        own checks       +38 flat   0          +8    n/a         n/a  skew 55.2 ps at SS
+release-1.2      iq_bank     GDS, ECO, sign.  +3         0          +8    0           0    2302 (sign-off)
+release-1.2      bauxite_iq  GDS, sign-off    +24        0          +5    0           0    spine 2780
+release-1.2      both        own checks       +40 flat   0          +5    n/a         n/a  skew 51.9 ps at SS
 ===============  ==========  ===============  =========  =========  ====  ==========  ===  =========================

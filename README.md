@@ -10,66 +10,82 @@ their mirror images.
 
 ![bauxite_iq routed](doc/images/bauxite_iq_route.png)
 
-The routed strip, signal layers M2 to M7 (release-1.1): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
+The routed strip, signal layers M2 to M7 (release-1.2): banks 0 and 1, the 103.7 um spine, banks 2 and 3. The
 routed bank is in `doc/images/iq_bank_route.png`.
 
-Release 1.1 is run release-1.1: `make signoff` from a clean checkout of commit 3c3e9d1, with the strip's
-sign-off figures recorded at commit 34d238c (the bank's recorded figures were repeated exactly). Both levels sign
-off: `signoff run --release` gives SIGNOFF PASS for the bank and for the strip, and the project's own checks all
-pass on the final layouts. Flat timing closes setup and hold at SS and FF in both modes on every bank-to-spine and
-spine-to-bank path, the flat skew is 55.2 ps at SS against 100 ps, and the bank port budgets hold on both sides.
-Release 1.0 (section Release 1.0, commit 0f1da95) missed the flat skew by 0.8 ps.
+Release 1.2 is run release-1.2: `make signoff` from a clean checkout, with the bank built through its first ECO
+pass at commit 5ded59b, its second ECO pass at fd424c0 and the strip at c62ac34 (the bank's inputs are the same at
+all three), and the sign-off figures recorded at commit 9440e13. Both levels sign off:
+`signoff run --release` gives SIGNOFF PASS for the bank and for the strip, and the project's own checks all pass on
+the final layouts. Release 1.2 grants every nomination regardless of its tag bus, so the block sustains four issues
+a cycle with any mix of latencies; completes an APB access to a core register only on an acknowledge that the core
+gave for it; and derates the payload macro's setup and hold checks by 10% like its delays.
 
 ## Targets and results
 
-Every figure is from run release-1.1 (sign-off of both levels and `make own` on its layouts), at the corners
-named; release 1.0's figure follows where it differs.
+Every figure is from run release-1.2 (sign-off of both levels and `make own` on its layouts), at the corners
+named; release 1.1's figure follows where it differs.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
+| Target | Specification | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup +0.6 ps (after the bank's ECO stage) | +3.9 ps |
-| Hold, bank, every corner | met | +8.4 ps at FF | +5.3 ps |
-| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +21.6 ps at SS | +24.1 ps |
-| Hold, strip, every corner | met | +8.4 ps at FF | +7.0 ps |
-| Flat timing of the strip, SS and FF, both modes | met | setup +37.5 ps (SS), hold +8.4 ps (FF); every bank-to-spine and spine-to-bank group met | +12.3 / +6.7 ps |
-| Flat insertion delay from `clk` | at most 595 ps | 465.1 ps at SS, 298.1 ps at FF | 454.1 / 303.6 ps |
-| Flat skew over all flops and macro clock pins | at most 100 ps | **55.2 ps at SS**, 46.0 ps at FF | **100.8** / 83.5 ps |
-| Bank latency, published against flat | within 15 ps | within 0.7 ps at SS and 1.9 ps at FF, all four banks | 4.3 / 1.1 ps |
-| Bank port budgets, spine's side (`scripts/boundary_budgets.tcl`) | every group | every group met; tightest `wr_payload`, 9.9 ps inside its spine limit | 9 of 10 input groups missed |
-| Hold-buffer area, both levels | under 10% of cell area | 4.79% of the strip (bank 3.73%, top 7.89%) | 4.7% |
-| SLVT share of cells | at most 28% | 14.69% of the strip (bank 19.91%, top 0.68%) | 12.1% |
-| Bank utilization | 52% | 52.25% at the floorplan, 58.53% routed | 52.11% / 57.64% |
+| Core clock, bank, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.176 ns | setup +2.8 ps (after the bank's ECO stage) | +0.6 ps |
+| Hold, bank, every corner | met | +8.1 ps at FF, the payload macro's checks derated by 10% | +8.4 ps, macro checks not derated |
+| Core clock, strip (its own sign-off, banks by their views) | 1.176 ns | setup +23.6 ps at SS | +21.6 ps |
+| Hold, strip, every corner | met | +4.8 ps at FF | +8.4 ps |
+| Flat timing of the strip, SS and FF, both modes | met | setup +40.0 ps (SS), hold +4.6 ps (FF); every bank-to-spine and spine-to-bank group met | +37.5 / +8.4 ps |
+| Flat insertion delay from `clk` | at most 595 ps | 455.9 ps at SS, 287.5 ps at FF | 465.1 / 298.1 ps |
+| Flat skew over all flops and macro clock pins | at most 100 ps | 51.9 ps at SS, 41.1 ps at FF | 55.2 / 46.0 ps |
+| Bank latency, published against flat | within 15 ps | within 0.6 ps at SS and 1.8 ps at FF, all four banks | 0.7 / 1.9 ps |
+| Bank port budgets, spine's side (`scripts/boundary_budgets.tcl`) | every group | every group met; tightest `wr_payload`, 5.0 ps inside its spine limit | tightest `wr_payload`, 9.9 ps |
+| Hold-buffer area, both levels | under 10% of cell area | 4.93% of the strip (bank 3.93%, top 8.23%) | 4.79% |
+| SLVT share of cells | at most 28% | 15.55% of the strip (bank 20.34%, top 0.86%) | 14.69% |
+| Bank utilization | 52% | 52.25% at the floorplan, 58.76% routed | 52.25% / 58.53% |
 | Channels between partitions | at most 12 um | outer 8.0 um; the spine has none of its own | same |
 | Strip shape | about 5:1 | 392.688 x 69.930 um, 5.6:1 | same |
 | Scan shift through every chain | every chain | pass: 8 chains in the bank, 44 in the strip | pass |
 | No unknown control output after reset (Icarus, four-state) | none | pass | pass |
-| Routing, DRC, LVS | clean | clean at both levels (the first build, release-1.1-rc1, had 9 width markers in the strip, from the clock rule's double width) | clean |
-| Static IR drop | 1% bank, 2% top | bank 0.93%; top 1.68%, fed over the whole M9 straps | 0.92%, 1.65% |
+| Routing, DRC, LVS | clean | clean at both levels | clean |
+| Static IR drop | 1% bank, 2% top | bank 0.93%; top 1.67%, fed over the whole M9 straps | 0.93%, 1.68% |
 | Electrical rules (slew, capacitance, port buffers) | met | met at both levels; bank inputs held to 150 ps of slew | met |
-| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; one differs by 9.9 ps (a `u_bank3` payload read at FF with 650 ps of slack), the rest by at most 7.1 ps | within 10 ps |
-| Sustained issue rate | at least 3.96 a cycle | 4.0025 (`+test=workload`) | same |
+| Bank views against flat timing | reported | 128 rows of bank, pin group, corner and check; one differs by 9.3 ps (a `u_bank3` payload read at FF with 659 ps of slack), the rest by at most 6.7 ps | worst row 9.9 ps |
+| Sustained issue rate, class 0, lane *i* to bank *i* whenever rename holds a credit, latency 2 or 4 at random, after 2,000 cycles | at least 3.96 a cycle | 4.0000 (`+test=sustained`, 16,000 cycles); 4.0000 with latencies 1 to 4 and with banks in random lanes | 3.7564 (the same test on release 1.1's merge) |
+| Sustained issue rate, mixed workload | at least 3.96 a cycle | 4.0020 (`+test=workload`) | 4.0025 |
 | Peak issue | 6 a cycle | 6 (`+test=peak`) | same |
-| Bank cells | about 21,000 (estimate) | 12,689 synthesized, 15,124 placed, at `ENTRIES` = 32, the largest accepted | 14,996 placed |
+| Bank cells | about 21,000 (estimate) | 12,689 synthesized, 15,216 placed at `ENTRIES` = 32, the largest accepted | 12,689 / 15,124 |
 | Mutants, coverage, gate-level simulation | pass | pass at both levels | pass |
 
-Figures that rest on the payload macro's typical-only view (10% derate) are estimates. The record of the run is
-`runs/release-1.1.rst`; the hand-off notes are `doc/integration.rst`.
+Figures that rest on the payload macro's typical-only view (10% derate on its delays and checks) are estimates.
+The record of the run is `runs/release-1.2.rst`; the hand-off notes are `doc/integration.rst`.
 
-Closed by release 1.1: the flat skew, the bank port budgets that kept no reserve (Bauxite-IQ design review, rows
-16 to 18), the slew at bank inputs after crossings that global routing had zigzagged, and the strip clock rule's
-width markers of the first build. Nothing is open in `signoff/pending`. The bank closes setup
-with 0.6 ps to spare at SS, its wakeup ready bits and flush count within 15 ps on thirty ends, so a change to the
-bank's logic or budgets will need closure work again. The spine's arrivals at the bank pins moved by up to 16 ps
-between the two clean builds of release 1.1 (`wr_payload` 25.7 ps inside its limit in the first, 9.9 ps in the
-second), within the reserve behind each limit but not held by a margin of the flow's own. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if
-the chip grid feeds the M9 straps at points every 21.6 um instead of along their length (first-pass trial); bank
-mutant 97 survives but needs a reset shorter than the specified 36 cycles; the same bank RTL synthesized twice
-differed by 14 cells; a flush does not clear a tag-slot hold, so a younger latency-1 uop can lose two cycles
-(performance only); the `BANK_EN` and reset-state synchronizers have no reset and need `pclk` running during
-reset; the scan order is reported by the flow but is not part of the hand-off; the top's placement report runs with
-`-allow_congestion`; `scan_en` reaches the inner banks with up to 200 ps of slew, within the cells' own limit but
-over the 150 ps that the functional inputs are held to; the top's ECO stage is no remedy for a net that crosses a
-bank.
+Closed by release 1.2: the sustained rate with mixed latencies (Bauxite-IQ design review, row 22), the APB
+reset race (row 23) and the macro's underated checks (row 24). With no refusals there are no tag-slot holds, so a
+flush no longer leaves one behind. Nothing is open in `signoff/pending`. The bank closes setup with 2.8 ps to spare at SS, after its ECO gave `occ_count[4]` a clock buffer of its own, and its wakeup ready bits are the next ends, so a change to the bank's logic or budgets will need closure work again. The spine's arrivals
+at the bank pins move from build to build (`wr_payload` 25.7, 9.9 and now 5.0 ps inside its limit), within the
+reserve behind each limit but not held by a margin of the flow's own. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid feeds
+the M9 straps at points every 21.6 um instead of along their length (first-pass trial); the same bank RTL
+synthesized twice differed by 14 cells; a late tag can push the tags of the port's later grants, so with
+back-to-back latency-1 grants behind one longer grant every consumer wakes a cycle late until the port idles
+(performance only); the `BANK_EN` and reset-state synchronizers have no reset and need `pclk` running during reset;
+the APB handshake relies on `presetn`'s four-cycle minimum for the core's acknowledge to fall before a new access
+(a shorter reset, or `clk` stopped, could complete the next access on a stale acknowledge); the scan order is
+reported by the flow but is not part of the hand-off; the top's placement report runs with `-allow_congestion`;
+`scan_en` reaches the inner banks with up to 200 ps of slew, within the cells' own limit but over the 150 ps that
+the functional inputs are held to; the top's ECO stage is no remedy for a net that crosses a bank.
+
+## What release 1.2 changed
+
+* Merge and tags (`rtl/iq_merge.sv`, `rtl/iq_tag_delay.sv`): each side grants the oldest nomination bound to each
+  port. A tag whose bus cycle an earlier grant owns waits in the port's delay line for the first free cycle, at the
+  latest three cycles after its grant, so a taken bus cycle delays only the uop's consumers. The refusals, retry
+  holds and shadows are gone (Bauxite-IQ interface, section Select and issue).
+* APB (`rtl/iq_apb.sv`): a four-phase handshake. The request rises only after the previous acknowledge has fallen,
+  and an access completes normally only on a raised acknowledge, which a core reset can never produce.
+* Constraints: the payload macro's setup and hold checks are derated by 10% at both levels (`-cell_check`, early
+  and late 1.10), as are those of a bank view written at the typical corner alone.
+* Bank ECO in two passes (`flow/eco.mk`): the second pass gives a register whose end is still below zero a clock
+  buffer of its own where its paths out allow it (Bauxite-IQ specification, section Clocking).
+* Testbench: `+test=sustained`, the reference model on the new tag rule, and tests that kill the mutants that
+  survived; `scripts/apb_race.sh` and `scripts/derate_check.tcl` in `make ci`.
 
 ## What release 1.1 changed
 
@@ -96,6 +112,19 @@ add up (Bauxite-IQ specification, sections Clocking, Floorplan and Timing across
 No dispatch lane is clocked early any more, and the bank's macro clock pins stay where the tree builder puts them;
 the specification's section Clocking gives the reasons.
 
+## Release 1.2
+
+| Item | Value |
+|---|---|
+| Build | `make signoff SIGNOFF_ARGS=--record RUN_NAME=release-1.2` in a clean clone; the bank through its first ECO pass at 5ded59b, its second ECO pass at fd424c0, the rest at c62ac34 (the bank's inputs are equal at all three) |
+| Commit of release 1.2 | 9440e13 (the recorded figures); later commits add documents only |
+| Sign-off | `signoff run --release`: SIGNOFF PASS iq_bank (29 passed), SIGNOFF PASS bauxite_iq (30 passed) |
+| Hand-off | `build/handoff/`: strip GDS, netlist, SPEF and the SDC of `func` and `shift`; bank GDS (from its ECO's second pass), netlist, SPEF, SDC of both modes, LEF, Liberty at SS, TT and FF, published latency; `MANIFEST` (its copy: `runs/release-1.2/handoff_MANIFEST.txt`) |
+| Record | `runs/release-1.2.rst` |
+
+A clean clone of commit 9440e13 rebuilds it with `make signoff` and then `make`. Release 1.1 rebuilds from
+commit 3c3e9d1; the flow at that commit has one bank ECO pass and the earlier merge and APB handshake.
+
 ## Release 1.1
 
 | Item | Value |
@@ -107,8 +136,6 @@ the specification's section Clocking gives the reasons.
 | Record | `runs/release-1.1.rst`; the first build, whose strip failed drc, is `runs/release-1.1-rc1.rst` |
 
 A clean clone of commit 3c3e9d1 rebuilds it with `make signoff` and then `make`.
-
-`make signoff` and then `make` rebuild all of it from a clean clone with the installed tools.
 
 ## Release 1.0
 
@@ -131,10 +158,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank flow through placement
-with `scripts/check_floorplan.tcl` (its failure on a bad flow setting is part of the run), `signoff run --early` on
-the placed bank, the scan shift and four-state reset checks on the placed bank with their bad-input cases, and the
-top's synthesis with `signoff run --early` on its netlist.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the APB handshake's reset-race
+testbench (`scripts/apb_race.sh`), the bank flow through placement with `scripts/check_floorplan.tcl` (its failure
+on a bad flow setting is part of the run), `signoff run --early` on the placed bank, the payload macro's check
+derate at SS and FF (`scripts/derate_check.tcl`) with its bad-input cases, the scan shift and four-state reset
+checks on the placed bank with their bad-input cases, and the top's synthesis with `signoff run --early` on its
+netlist.
 
 From a clean checkout, `make signoff` builds the bank to GDS and through its ECO stage, signs it off while its
 views and the top are built, then signs off the top and runs `make own`, the project's own checks on the final
@@ -155,21 +184,25 @@ The own checks, each seen to fail on the bad inputs under `tests/cases/`:
 | `scripts/view_compare.sh` | the bank views against flat timing, worst slack by bank, pin group, corner and check; fails only when a row is missing |
 | `scripts/layout_metrics.tcl` | hold-buffer area and SLVT share over both levels, bank utilization, channel widths |
 | `scripts/check_floorplan.tcl` | the bank's floorplan, pins, keep-outs, chains and routing layers |
+| `scripts/apb_race.sh` | `iq_apb` alone in Verilator (`tb/iq_apb_tb.sv`): STATUS and OCCUPANCY reads raced by a core reset, with the reset state or the acknowledge delayed by up to 1.1 ns on its way to `pclk`; every normal completion carries data captured for it, every error completion reads 0, none hangs (fails on the handshake before release 1.2) |
+| `scripts/derate_check.tcl` | the payload macro's setup and hold checks on every read and write pin are 1.10 times its view's at SS and FF (`tests/cases/derate_bad_inputs.sh`) |
 
 The shift mode of the flat check holds the scan flops' SE pins at the value that `scan_en` gives them and leaves
 `scan_en` free only into the clock gates, because OpenSTA stops the clock at an ICG whose enable is held at 1.
 `scan_en` is bounded there by its own input delay.
 
-`make do-bank-eco` and `make do-top-eco` are the routed-database ECO stages (`flow/eco.mk`): hold repair on the
-extracted parasitics of each corner; at the bank a setup step (a gate's pin moved ahead of a hold buffer where hold
-allows, register Vt, `repair_timing`); at the top the `scan_out` port buffers and slew and capacitance repair; then
-legalization of the new cells only and routing, and a gate on hold at every corner and on the setup lost at any
-corner that keeps less than 50 ps. The bank's stage is part of `make bank-final` and `make signoff`: it runs once
-for each routed bank, routes every net of the bank again on its global-route guides, and its result
-(`results/asap7/iq_bank/eco`) is the bank's layout for the views, the top, sign-off and the hand-off. On release
-1.1's bank it moved one pin, took three registers to SLVT and added 7 buffers (runs/bank-route-3.rst). The top's
-stage is not part of the flow: on run 1 of top-route-3 it mended one slew miss and left 7 new ones behind its own
-buffers, since a buffer cannot stand over a bank.
+The routed-database ECO stages are in `flow/eco.mk`: hold repair on the extracted parasitics of each corner; at
+the bank a setup step (a gate's pin moved ahead of a hold buffer where hold allows, register Vt, `repair_timing`);
+at the top the `scan_out` port buffers and slew and capacitance repair; then legalization of the new cells only and
+routing, and a gate on hold at every corner and on the setup lost at any corner that keeps less than 50 ps. The
+bank's stage is part of `make bank-final` and `make signoff` and runs in two passes, each once for each database it
+starts from, and each routes every net of the bank again on its global-route guides. The first pass
+(`results/asap7/iq_bank/eco1`) repairs as described. The second takes register Vt again and, where an end is still
+below zero, puts a buffer of its own in front of that register's clock pin if its paths out keep 10 ps and its
+input keeps its hold margin; its result (`results/asap7/iq_bank/eco`) is the bank's layout for the views, the top,
+sign-off and the hand-off. `make do-bank-eco-first` and `make do-bank-eco` run the passes by hand. The top's stage
+(`make do-top-eco`) is not part of the flow: on run 1 of top-route-3 it mended one slew miss and left 7 new ones
+behind its own buffers, since a buffer cannot stand over a bank.
 
 ## Layout
 
