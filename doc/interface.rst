@@ -245,9 +245,8 @@ Select and issue
 Each half of a bank nominates, every cycle, its oldest entry whose sources are both ready and which has not been
 granted, leaving out the entry it nominated in the previous cycle. For each of its three ports, each side grants
 the oldest of its four nominations bound to that port. A nomination that is not granted is dropped, and its entry
-can be nominated again two cycles later. A half takes its entries' age from
-the order in which they were written, and the grant compares ROB indices. The two orders agree because rename
-presents uops in program order.
+can be nominated again two cycles later. A half takes its entries' age from the order in which they were written,
+and the grant compares ROB indices. The two orders agree because rename presents uops in program order.
 
 ================  =====================================================================================
 Cycle             Event for one uop
@@ -282,8 +281,8 @@ granted in cycle S+1 with latency L is driven in the first cycle from S+L on in 
 port owns the bus, and that cycle then belongs to it. An earlier grant owns at most cycle S+3, so every tag is
 driven by cycle S+4, and the bus never refuses a nomination. A tag is late when the tag of an earlier grant of
 the port owns its bus cycle, for example a latency-2 uop granted two cycles after a latency-4 uop, and a late tag
-can push the tags of the grants after it in turn. A late tag delays the uop's consumers, never the uop. A uop without a destination drives no tag
-and owns no bus cycle.
+can push the tags of the grants after it in turn. A late tag delays the uop's consumers, never the uop. A uop
+without a destination drives no tag and owns no bus cycle.
 
 Flush
 ^^^^^
