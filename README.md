@@ -57,20 +57,22 @@ named; release 1.1's figure follows where it differs.
 Figures that rest on the payload macro's typical-only view (10% derate on its delays and checks) are estimates.
 The record of the run is `runs/release-1.2.rst`; the hand-off notes are `doc/integration.rst`.
 
-Closed by release 1.2: the sustained rate with mixed latencies (Bauxite-IQ design review, row 22), the APB
-reset race (row 23) and the macro's underated checks (row 24). With no refusals there are no tag-slot holds, so a
-flush no longer leaves one behind. Nothing is open in `signoff/pending`. The bank closes setup with 2.8 ps to spare at SS, after its ECO gave `occ_count[4]` a clock buffer of its own, and its wakeup ready bits are the next ends, so a change to the bank's logic or budgets will need closure work again. The spine's arrivals
-at the bank pins move from build to build (`wr_payload` 25.7, 9.9 and now 5.0 ps inside its limit), within the
-reserve behind each limit but not held by a margin of the flow's own. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid feeds
-the M9 straps at points every 21.6 um instead of along their length (first-pass trial); the same bank RTL
+Closed by release 1.2: the sustained rate with mixed latencies (Bauxite-IQ design review, row 22), the APB reset
+race (row 23) and the macro's underated checks (row 24). With no refusals there are no tag-slot holds, so a flush no
+longer leaves one behind. Nothing is open in `signoff/pending`. The bank closes setup with 2.8 ps to spare at SS,
+after its ECO gave `occ_count[4]` a clock buffer of its own, and its wakeup ready bits are the next ends, so a
+change to the bank's logic or budgets will need closure work again. The spine's arrivals at the bank pins move from
+build to build (`wr_payload` 25.7, 9.9 and now 5.0 ps inside its limit), within the reserve behind each limit but
+not held by a margin of the flow's own. Known weaknesses: IR drop is 2.03% (VDD) and 1.96% (VSS) if the chip grid
+feeds the M9 straps at points every 21.6 um instead of along their length (first-pass trial); the same bank RTL
 synthesized twice differed by 14 cells; a late tag can push the tags of the port's later grants, so with
 back-to-back latency-1 grants behind one longer grant every consumer wakes a cycle late until the port idles
 (performance only); the `BANK_EN` and reset-state synchronizers have no reset and need `pclk` running during reset;
-the APB handshake relies on `presetn`'s four-cycle minimum for the core's acknowledge to fall before a new access
-(a shorter reset, or `clk` stopped, could complete the next access on a stale acknowledge); the scan order is
-reported by the flow but is not part of the hand-off; the top's placement report runs with `-allow_congestion`;
-`scan_en` reaches the inner banks with up to 200 ps of slew, within the cells' own limit but over the 150 ps that
-the functional inputs are held to; the top's ECO stage is no remedy for a net that crosses a bank.
+the APB handshake relies on `presetn`'s four-cycle minimum for the core's acknowledge to fall before a new access (a
+shorter reset, or `clk` stopped, could complete the next access on a stale acknowledge); the scan order is reported
+by the flow but is not part of the hand-off; the top's placement report runs with `-allow_congestion`; `scan_en`
+reaches the inner banks with up to 200 ps of slew, within the cells' own limit but over the 150 ps that the
+functional inputs are held to; the top's ECO stage is no remedy for a net that crosses a bank.
 
 ## What release 1.2 changed
 
